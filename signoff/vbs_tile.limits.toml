@@ -1,0 +1,37 @@
+# vbs_tile: the fit-and-detect tile of the Hallein-VBS volume-backscatter
+# suppressor, hardened once and placed eight times in vbs_top
+kind = "block"
+kit = "asap7"
+cells = 56000                 # ceiling: twice the planned 28,000 cells
+
+[limits]
+ir_drop_pct = 1.0             # the tile's share of 3% per rail; vbs_top takes 2.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# 1.06 GHz functional clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.028]
+
+# any other clock, in any mode
+[[timing.clock]]
+name = ["*"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+# sustained workload, cycles per histogram of one tile
+[[goal]]
+figure = "bench_cycles_per_histogram"
+max = 1600
