@@ -399,15 +399,18 @@ the synchronizer flops are scanned like any other. Every register has a
 synchronous reset. ``vbs_clock_gate`` opens for the reset of the registers
 behind it, so a register behind a closed gate still takes its reset.
 
-========================= ============================= ================================
-event                     resets                        keeps
-========================= ============================= ================================
-``core_rst_n`` alone      buffers and their states,     shadow and live settings
-                          tiles, both streams, counters,
-                          sticky status
-``cfg_rst_n`` alone       shadow and live settings,     histograms in flight, which
-                          AXI4-Lite state               finish with their latched settings
-========================= ============================= ================================
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - resets
+     - keeps
+   * - ``core_rst_n`` alone
+     - buffers and their states, tiles, both streams, counters, sticky status
+     - shadow and live settings
+   * - ``cfg_rst_n`` alone
+     - shadow and live settings, AXI4-Lite state
+     - histograms in flight, which finish with their latched settings
 
 The live settings and the core side's commit and clear detectors are reset
 by ``cfg_rst_n`` through a second synchronizer on core_clk, never by
@@ -424,14 +427,14 @@ share ``core_rst_n``.
 Minimum reset lengths, from the synchronizer, the tile's registered reset
 input, the clock gate's latch and the reset distribution registers:
 
-=============== ============================== ==========================
-reset           path                           minimum assertion
-=============== ============================== ==========================
-``core_rst_n``  2 synchronizer + 1 distribution 8 core_clk cycles
-                + 1 tile input + 1 gate latch
-``cfg_rst_n``   2 synchronizer + 1 gate latch   8 cfg_clk cycles
-                (core side: 2 + 1 + 1 core)
-=============== ============================== ==========================
+================ ========================================== ===================
+reset            stages before every register is reset      minimum assertion
+================ ========================================== ===================
+``core_rst_n``   2 synchronizer, 1 distribution, 1 tile      8 core_clk cycles
+                 input, 1 clock-gate latch
+``cfg_rst_n``    2 synchronizer, 1 clock-gate latch (on      8 cfg_clk cycles
+                 core_clk: 2 synchronizer, 1 latch)
+================ ========================================== ===================
 
 After a reset is released at the port, its internal reset falls two of its
 clock's edges later, and the first transfer may be accepted in the cycle
