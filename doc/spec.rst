@@ -101,11 +101,11 @@ A tile takes a full buffer and runs these steps on it.
 
 1. **Pass 1.** All 1,024 bins are read. The floor estimator forms ``S_fl``,
    ``M0`` and ``M1``, then ``F``, ``M0c`` and ``M1c``.
-2. **Start guess.** ``k0 = M0c / M1c`` and ``A0 = k0 * M0c``, in the
-   solver's float arithmetic (below). For a pure decay above the floor,
+2. **Start guess.** ``k0 = M0c / (M0c + M1c)`` and ``A0 = k0 * M0c``, in
+   the solver's float arithmetic (below). For a pure decay above the floor,
    ``M0c`` is about ``A/(1 - exp(-k))`` and ``M1c`` about
-   ``A exp(-k)/(1 - exp(-k))^2``, so the ratio is ``exp(k) - 1``, close to
-   ``k``.
+   ``A exp(-k)/(1 - exp(-k))^2``, so ``k0`` is about ``1 - exp(-k)``,
+   slightly below ``k``, and ``A0`` is about ``A``.
 3. **Four iterations.** Bins 0 to 127 are read again for each iteration.
    For each bin the lanes evaluate ``E``, ``mv``, ``r`` and the five terms
    with the current ``A`` and ``k``. The five sums are formed over the lane
@@ -180,11 +180,17 @@ Start guess
 ::
 
     if M0c <= 0 or M1c <= 0:     abort, cause 3, iteration 0
-    f0 = norm(M0c, -8),  f1 = norm(M1c, -8)
+    f0 = norm(M0c, -8),  f1 = norm(M0c + M1c, -8)
     kf = mul(f0, recip(f1))
     af = mul(kf, f0)
     k0 = fix(kf, 16),  A0 = fix(af, 4)
     range test on (A0, k0):      abort, cause 3, iteration 0
+
+The divisor is ``M0c + M1c`` rather than ``M1c``. The plain ratio
+``M0c/M1c`` is ``exp(k) - 1`` and gives ``A0`` near ``A exp(k)``, which
+fails the range test for fits that are inside it (``k`` above 0.405 with
+the default ``K_MAX`` of 0.5, or ``A`` above ``65535 exp(-k)``). The sum
+is below ``2^38`` and positive whenever both terms are.
 
 Gauss-Newton step
 -----------------
@@ -234,6 +240,16 @@ An aborted fit stops at once. Pass 2 then subtracts nothing, and the
 record reports the cause, the iteration and, for cause 1, the group. ``A``
 and ``k`` in the record are the last values that passed the range test,
 or zero when none did.
+
+Causes 1 and 2 cannot be reached from a histogram, and the logic for them
+is kept as a guard. They must be tested on the accumulator and the solver
+directly. For cause 1, ``S_iEr`` is the only sum that comes near the
+limit. Because ``M1c`` is positive after the start guess, ``A`` is below
+``2^20`` and ``E`` falls with ``i``, its magnitude stays below
+``8128 * 2^26``, which is 0.9922 of ``2^39``, on every group. For cause 2,
+``S_EE``, ``S_iEE`` and ``S_iiEE`` depend on ``k`` alone, and over all
+65,536 values of ``k`` the solver's ``D`` is at least 0.25 of
+``S_EE * S_iiEE``.
 
 CFAR
 ----
