@@ -65,9 +65,9 @@ residual ``r``               Q17.4      22    ``(b << 4) - (F >> 4) - mv``
 term ``t_EE``                uQ1.16     17    ``(E*E) >> 14``
 term ``t_iEE``               uQ8.16     24    ``i*t_EE``
 term ``t_iiEE``              uQ15.16    31    ``i*t_iEE``
-term ``t_Er``                Q18.10     29    ``(E*r) >> 9``
-term ``t_iEr``               Q25.10     36    ``i*t_Er``
-sums ``S_EE`` to ``S_iEr``   Q.16/Q.10  40    saturating sums of the terms, see below
+term ``t_Er``                Q18.14     32    ``(E*r) >> 5``
+term ``t_iEr``               Q25.14     39    ``i*t_Er``
+sums ``S_EE`` to ``S_iEr``   Q.16/Q.14  40    saturating sums of the terms, see below
 solver values                float      16+10 mantissa and exponent, see below
 fog-free bin ``y[i]``        Q17.0      17    ``b[i] - (mv[i] >> 4)``
 CFAR reference ``ref``       Q22.0      22    sum of 32 reference bins
@@ -133,7 +133,7 @@ group total is added to the 40-bit sum::
     otherwise          S = s
 
 The five sums are ``S_EE``, ``S_iEE``, ``S_iiEE`` (uQ.16, never negative)
-and ``S_Er``, ``S_iEr`` (Q.10). The first group on which any sum saturates
+and ``S_Er``, ``S_iEr`` (Q.14). The first group on which any sum saturates
 aborts the fit (cause 1) and its number is reported. The remaining groups
 of that pass are not accumulated.
 
@@ -206,7 +206,7 @@ so that, with ``D = S_EE S_iiEE - S_iEE^2``, ``dA = (S_iiEE S_Er - S_iEE S_iEr)/
 and ``dk = (S_iEE S_Er - S_EE S_iEr)/(A D)``. One reciprocal serves both::
 
     fEE  = norm(S_EE,  -16)   fiEE = norm(S_iEE, -16)   fiiEE = norm(S_iiEE, -16)
-    fEr  = norm(S_Er,  -10)   fiEr = norm(S_iEr, -10)
+    fEr  = norm(S_Er,  -14)   fiEr = norm(S_iEr, -14)
     D    = sub(mul(fEE, fiiEE), mul(fiEE, fiEE))
     if D is not positive:        abort, cause 2
     NA   = sub(mul(fiiEE, fEr), mul(fiEE, fiEr))
@@ -241,15 +241,17 @@ record reports the cause, the iteration and, for cause 1, the group. ``A``
 and ``k`` in the record are the last values that passed the range test,
 or zero when none did.
 
-Causes 1 and 2 cannot be reached from a histogram, and the logic for them
-is kept as a guard. They must be tested on the accumulator and the solver
-directly. For cause 1, ``S_iEr`` is the only sum that comes near the
-limit. Because ``M1c`` is positive after the start guess, ``A`` is below
-``2^20`` and ``E`` falls with ``i``, its magnitude stays below
-``8128 * 2^26``, which is 0.9922 of ``2^39``, on every group. For cause 2,
-``S_EE``, ``S_iEE`` and ``S_iiEE`` depend on ``k`` alone, and over all
-65,536 values of ``k`` the solver's ``D`` is at least 0.25 of
-``S_EE * S_iiEE``.
+The residual terms carry 14 fractional bits so that cause 1 is reached by
+histograms far from a decay above the floor (bins that rise across the fit
+window, for example) and never by a fog scene, whose sums stay below 1% of
+the limit. At two lanes the largest group total is below ``2^39``, so the
+overflow test on the operand and sum signs is exact. At three lanes it can
+reach ``1.5 * 2^39``, and the sum then needs a 41-bit add.
+
+Cause 2 cannot be reached from a histogram. ``S_EE``, ``S_iEE`` and
+``S_iiEE`` depend on ``k`` alone, and over all 65,536 values of ``k`` the
+solver's ``D`` is at least 0.25 of ``S_EE * S_iiEE``. The test is kept as a
+guard and is exercised on the solver alone.
 
 CFAR
 ----
