@@ -123,6 +123,13 @@ def cases():
         y[position] = 15
     case("none_below_minimum", y, 0x30, 16)
 
+    # zero peaks on negative surroundings, where the last bin has no right neighbour to beat
+    y = [-rng.randint(100, 5000) for _ in range(BINS)]
+    y[0] = 0
+    y[BINS - 1] = 0
+    y[500] = 0
+    case("zero_on_negative", y, 0x10, 0)
+
     # every bin detected
     case("all_flat", [1000] * BINS, 0x08, 16)
     case("all_positive_scale_zero", [rng.randint(1, Y_MAX) for _ in range(BINS)], 0, 0)

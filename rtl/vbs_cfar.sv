@@ -42,16 +42,24 @@ module vbs_cfar
   logic clear;
   assign clear = rst | start;
 
-  // settings
-  logic [7:0] scale_q;
+  // settings, the scale decoded to one-hot multiples of each bit pair
+  logic [3:0] select_once;
+  logic [3:0] select_twice;
+  logic [3:0] select_thrice;
   logic signed [Y_W-1:0] minimum_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scale_q <= '0;
+      select_once <= '0;
+      select_twice <= '0;
+      select_thrice <= '0;
       minimum_q <= '0;
     end else begin
-      scale_q <= scale;
+      for (int b = 0; b < 4; b++) begin
+        select_once[b] <= scale[2*b +: 2] == 2'd1;
+        select_twice[b] <= scale[2*b +: 2] == 2'd2;
+        select_thrice[b] <= scale[2*b +: 2] == 2'd3;
+      end
       minimum_q <= {1'b0, cfar_min};
     end
   end
@@ -81,25 +89,18 @@ module vbs_cfar
     end
   end
 
-  // right window steps
-  logic signed [Y_W:0] odd_entering;
-  logic signed [Y_W:0] odd_leaving;
-  logic signed [Y_W:0] even_entering;
-  logic signed [Y_W:0] even_leaving;
+  // right window steps, bins entering less bins leaving
   logic signed [Y_W+1:0] right_step [LANES];
-
-  assign even_entering = bin_line[1][1] + bin_line[0][0];
-  assign even_leaving = bin_line[LEAVE_TAP+1][1] + bin_line[LEAVE_TAP][0];
-  assign odd_entering = bin_line[0][0] + bin_line[0][1];
-  assign odd_leaving = bin_line[LEAVE_TAP][0] + bin_line[LEAVE_TAP][1];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       right_step[0] <= '0;
       right_step[1] <= '0;
     end else begin
-      right_step[0] <= even_entering - even_leaving;
-      right_step[1] <= odd_entering - odd_leaving;
+      right_step[0] <= (Y_W+2)'(bin_line[1][1]) + (Y_W+2)'(bin_line[0][0])
+                     - (Y_W+2)'(bin_line[LEAVE_TAP+1][1]) - (Y_W+2)'(bin_line[LEAVE_TAP][0]);
+      right_step[1] <= (Y_W+2)'(bin_line[0][0]) + (Y_W+2)'(bin_line[0][1])
+                     - (Y_W+2)'(bin_line[LEAVE_TAP][0]) - (Y_W+2)'(bin_line[LEAVE_TAP][1]);
     end
   end
 
@@ -138,7 +139,6 @@ module vbs_cfar
   logic judge_valid;
   logic [LANES-1:0] right_only;
   logic [LANES-1:0] left_only;
-  logic [LANES-1:0] first_bin;
   logic [LANES-1:0] last_bin;
 
   assign judge_valid = bin_valid[JUDGE_TAP];
@@ -150,7 +150,6 @@ module vbs_cfar
       for (int j = 0; j < LANES; j++) begin
         right_only[j] <= j < EDGE;
         left_only[j] <= j > BINS - 1 - EDGE;
-        first_bin[j] <= j == 0;
         last_bin[j] <= j == BINS - 1;
       end
     end else if (judge_valid) begin
@@ -158,13 +157,14 @@ module vbs_cfar
       for (int j = 0; j < LANES; j++) begin
         right_only[j] <= LANES * next_pair + j < EDGE;
         left_only[j] <= LANES * next_pair + j > BINS - 1 - EDGE;
-        first_bin[j] <= 1'b0;
         last_bin[j] <= LANES * next_pair + j == BINS - 1;
       end
     end
   end
 
-  // the left window of bin i is the right window of bin i - 21
+  // The left window of bin i is the right window of bin i - 21. Bin 0 needs
+  // no rising exception, because its left neighbour reads as the zero padding
+  // and a detected bin is never negative.
   logic signed [Y_W-1:0] neighbourhood [LANES+2];
   logic signed [SUM_W-1:0] left_sum [LANES];
 
@@ -176,8 +176,7 @@ module vbs_cfar
   assign left_sum[1] = even_history[EVEN_LEFT_TAP];
 
   // reference and neighbour tests
-  logic signed [SUM_W-1:0] first_term [LANES];
-  logic signed [SUM_W-1:0] second_term [LANES];
+  logic signed [REF_W-1:0] both_sides [LANES];
   logic rising [LANES];
   logic falling [LANES];
 
@@ -189,9 +188,8 @@ module vbs_cfar
   logic stage1_shape [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_judge
-    assign first_term[j] = right_only[j] ? right_sum[j] : left_sum[j];
-    assign second_term[j] = left_only[j] ? left_sum[j] : right_sum[j];
-    assign rising[j] = first_bin[j] || neighbourhood[j+1] >= neighbourhood[j];
+    assign both_sides[j] = REF_W'(left_sum[j]) + REF_W'(right_sum[j]);
+    assign rising[j] = neighbourhood[j+1] >= neighbourhood[j];
     assign falling[j] = last_bin[j] || neighbourhood[j+1] > neighbourhood[j+2];
 
     always_ff @(posedge clk) begin
@@ -201,7 +199,13 @@ module vbs_cfar
         stage1_floor[j] <= 1'b0;
         stage1_shape[j] <= 1'b0;
       end else begin
-        stage1_ref[j] <= first_term[j] + second_term[j];
+        if (right_only[j]) begin
+          stage1_ref[j] <= REF_W'(right_sum[j]) <<< 1;
+        end else if (left_only[j]) begin
+          stage1_ref[j] <= REF_W'(left_sum[j]) <<< 1;
+        end else begin
+          stage1_ref[j] <= both_sides[j];
+        end
         stage1_level[j] <= neighbourhood[j+1];
         stage1_floor[j] <= neighbourhood[j+1] >= minimum_q;
         stage1_shape[j] <= rising[j] && falling[j];
@@ -235,27 +239,27 @@ module vbs_cfar
   logic stage3_floor [LANES];
   logic stage3_shape [LANES];
 
+  logic stage4_valid;
+  logic [PAIR_W-1:0] stage4_pair;
+  logic signed [PRODUCT_W-1:0] stage4_ref [LANES];
+  logic signed [Y_W-1:0] stage4_level [LANES];
+  logic stage4_floor [LANES];
+  logic stage4_shape [LANES];
+
   logic signed [PRODUCT_W-1:0] level_scaled [LANES];
-  logic signed [PRODUCT_W-1:0] ref_scaled [LANES];
   logic detected [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_scale
     logic signed [PART_W-1:0] part [4];
 
     for (genvar b = 0; b < 4; b++) begin : g_part
-      always_comb begin
-        case (scale_q[2*b +: 2])
-          2'd0: part[b] = '0;
-          2'd1: part[b] = PART_W'(stage2_ref[j]);
-          2'd2: part[b] = PART_W'(stage2_ref[j]) <<< 1;
-          default: part[b] = stage2_triple[j];
-        endcase
-      end
+      assign part[b] = (select_once[b] ? PART_W'(stage2_ref[j]) : '0)
+                     | (select_twice[b] ? PART_W'(stage2_ref[j]) <<< 1 : '0)
+                     | (select_thrice[b] ? stage2_triple[j] : '0);
     end
 
-    assign level_scaled[j] = PRODUCT_W'(stage3_level[j]) <<< 9;
-    assign ref_scaled[j] = PRODUCT_W'(stage3_half[j][0]) + (PRODUCT_W'(stage3_half[j][1]) <<< 4);
-    assign detected[j] = stage3_floor[j] && level_scaled[j] > ref_scaled[j];
+    assign level_scaled[j] = PRODUCT_W'(stage4_level[j]) <<< 9;
+    assign detected[j] = stage4_floor[j] && level_scaled[j] > stage4_ref[j];
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -269,6 +273,10 @@ module vbs_cfar
         stage3_level[j] <= '0;
         stage3_floor[j] <= 1'b0;
         stage3_shape[j] <= 1'b0;
+        stage4_ref[j] <= '0;
+        stage4_level[j] <= '0;
+        stage4_floor[j] <= 1'b0;
+        stage4_shape[j] <= 1'b0;
       end else begin
         stage2_ref[j] <= stage1_ref[j];
         stage2_triple[j] <= PART_W'(stage1_ref[j]) + (PART_W'(stage1_ref[j]) <<< 1);
@@ -280,6 +288,10 @@ module vbs_cfar
         stage3_level[j] <= stage2_level[j];
         stage3_floor[j] <= stage2_floor[j];
         stage3_shape[j] <= stage2_shape[j];
+        stage4_ref[j] <= PRODUCT_W'(stage3_half[j][0]) + (PRODUCT_W'(stage3_half[j][1]) <<< 4);
+        stage4_level[j] <= stage3_level[j];
+        stage4_floor[j] <= stage3_floor[j];
+        stage4_shape[j] <= stage3_shape[j];
       end
     end
   end
@@ -290,63 +302,88 @@ module vbs_cfar
       stage2_pair <= '0;
       stage3_valid <= 1'b0;
       stage3_pair <= '0;
+      stage4_valid <= 1'b0;
+      stage4_pair <= '0;
     end else begin
       stage2_valid <= stage1_valid;
       stage2_pair <= stage1_pair;
       stage3_valid <= stage2_valid;
       stage3_pair <= stage2_pair;
+      stage4_valid <= stage3_valid;
+      stage4_pair <= stage3_pair;
     end
   end
 
   // Two adjacent bins are never both peaks, because y[i] > y[i+1] and
   // y[i+1] >= y[i] exclude each other. The shape test alone therefore picks
   // the pair's one candidate, off the path of the scaled comparison.
-  logic stage4_valid;
-  logic stage4_last;
-  logic [LANES-1:0] stage4_detected;
-  logic [LANES-1:0] stage4_shape;
-  logic [BIN_INDEX_W-1:0] stage4_bin;
-  logic [15:0] stage4_level;
+  logic stage5_valid;
+  logic stage5_last;
+  logic [LANES-1:0] stage5_detected;
+  logic [LANES-1:0] stage5_shape;
+  logic [BIN_INDEX_W-1:0] stage5_bin;
+  logic [15:0] stage5_level;
+  logic [15:0] next_level;
   logic candidate;
+
+  assign next_level = stage4_shape[1] ? stage4_level[1][15:0] : stage4_level[0][15:0];
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      stage4_valid <= 1'b0;
-      stage4_last <= 1'b0;
-      stage4_detected <= '0;
-      stage4_shape <= '0;
-      stage4_bin <= '0;
-      stage4_level <= '0;
+      stage5_valid <= 1'b0;
+      stage5_last <= 1'b0;
+      stage5_detected <= '0;
+      stage5_shape <= '0;
+      stage5_bin <= '0;
+      stage5_level <= '0;
     end else begin
-      stage4_valid <= stage3_valid;
-      stage4_last <= stage3_valid && stage3_pair == PAIR_W'(PAIRS - 1);
-      stage4_detected <= {detected[1], detected[0]};
-      stage4_shape <= {stage3_shape[1], stage3_shape[0]};
-      stage4_bin <= {stage3_pair, stage3_shape[1]};
-      stage4_level <= stage3_shape[1] ? stage3_level[1][15:0] : stage3_level[0][15:0];
+      stage5_valid <= stage4_valid;
+      stage5_last <= stage4_valid && stage4_pair == PAIR_W'(PAIRS - 1);
+      stage5_detected <= {detected[1], detected[0]};
+      stage5_shape <= {stage4_shape[1], stage4_shape[0]};
+      stage5_bin <= {stage4_pair, stage4_shape[1]};
+      stage5_level <= next_level;
     end
   end
 
-  assign candidate = stage4_valid && (stage4_detected & stage4_shape) != '0;
+  assign candidate = stage5_valid && (stage5_detected & stage5_shape) != '0;
 
   // top four, ties kept in bin order
   logic [9:0] best_bin [PEAKS];
   logic [15:0] best_level [PEAKS];
+  logic [PEAKS-1:0] occupied;
   logic [PEAKS:1] stays;
+
+  // The next candidate is compared a cycle early with every entry that the
+  // list can hold after this cycle's insertion, to keep the comparators out
+  // of the insertion loop. Entry k then holds at least the candidate when
+  // ahead[k] is set.
+  logic [PEAKS-1:0] ahead;
+  logic [PEAKS-1:0] next_ahead;
+  logic [PEAKS-1:0] entry_at_least;
+  logic candidate_at_least;
+
+  assign candidate_at_least = stage5_level >= next_level;
 
   for (genvar k = 0; k < PEAKS; k++) begin : g_rank
     logic [9:0] incoming_bin;
     logic [15:0] incoming_level;
+    logic incoming_at_least;
 
-    assign stays[k+1] = peak_count > k && best_level[k] >= stage4_level;
+    assign stays[k+1] = occupied[k] && ahead[k];
+    assign entry_at_least[k] = best_level[k] >= next_level;
 
     if (k == 0) begin : g_head
-      assign incoming_bin = stage4_bin;
-      assign incoming_level = stage4_level;
+      assign incoming_bin = stage5_bin;
+      assign incoming_level = stage5_level;
+      assign incoming_at_least = candidate_at_least;
     end else begin : g_tail
-      assign incoming_bin = stays[k] ? stage4_bin : best_bin[k-1];
-      assign incoming_level = stays[k] ? stage4_level : best_level[k-1];
+      assign incoming_bin = stays[k] ? stage5_bin : best_bin[k-1];
+      assign incoming_level = stays[k] ? stage5_level : best_level[k-1];
+      assign incoming_at_least = stays[k] ? candidate_at_least : entry_at_least[k-1];
     end
+
+    assign next_ahead[k] = candidate && !stays[k+1] ? incoming_at_least : entry_at_least[k];
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -361,9 +398,15 @@ module vbs_cfar
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      ahead <= '0;
+      occupied <= '0;
       peak_count <= '0;
-    end else if (candidate && peak_count != 3'(PEAKS)) begin
-      peak_count <= peak_count + 1'b1;
+    end else begin
+      ahead <= next_ahead;
+      if (candidate && !occupied[PEAKS-1]) begin
+        occupied <= {occupied[PEAKS-2:0], 1'b1};
+        peak_count <= peak_count + 1'b1;
+      end
     end
   end
 
@@ -372,10 +415,10 @@ module vbs_cfar
       detections <= '0;
       done <= 1'b0;
     end else begin
-      if (stage4_valid) begin
-        detections <= detections + stage4_detected[0] + stage4_detected[1];
+      if (stage5_valid) begin
+        detections <= detections + stage5_detected[0] + stage5_detected[1];
       end
-      done <= stage4_last;
+      done <= stage5_last;
     end
   end
 

@@ -62,6 +62,10 @@ module vbs_cfar_tb;
     end
     if (done) begin
       dones++;
+      if (done_cycle == cycle - 1) begin
+        $display("error: done longer than one cycle at cycle %0d", cycle);
+        failed++;
+      end
       done_cycle = cycle;
     end
     if (holding && !start && !done) begin
@@ -205,7 +209,10 @@ module vbs_cfar_tb;
   // every line is read whole, so that a comment or a short line cannot shift the fields
   task automatic next_line(input int fd, output string line, output bit found);
     found = 0;
-    while (!found && $fgets(line, fd) != 0) begin
+    while (!found) begin
+      if ($fgets(line, fd) == 0) begin
+        return;
+      end
       found = line.len() > 1 && line.substr(0, 0) != "#";
     end
   endtask
@@ -276,6 +283,7 @@ module vbs_cfar_tb;
     failed = 0;
     cycle = 0;
     dones = 0;
+    done_cycle = -2;
     holding = 0;
     latency = -1;
     if (!$value$plusargs("cases=%s", directory)) begin
