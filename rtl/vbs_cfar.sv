@@ -42,23 +42,28 @@ module vbs_cfar
   logic clear;
   assign clear = rst | start;
 
-  // settings, the scale decoded to one-hot multiples of each bit pair
-  logic [3:0] select_once;
-  logic [3:0] select_twice;
-  logic [3:0] select_thrice;
+  // settings, the scale decoded to one-hot multiples of each bit pair, one
+  // copy a lane to halve the fanout of the selects
+  logic [3:0] select_once [LANES];
+  logic [3:0] select_twice [LANES];
+  logic [3:0] select_thrice [LANES];
   logic signed [Y_W-1:0] minimum_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_once <= '0;
-      select_twice <= '0;
-      select_thrice <= '0;
+      for (int j = 0; j < LANES; j++) begin
+        select_once[j] <= '0;
+        select_twice[j] <= '0;
+        select_thrice[j] <= '0;
+      end
       minimum_q <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        select_once[b] <= scale[2*b +: 2] == 2'd1;
-        select_twice[b] <= scale[2*b +: 2] == 2'd2;
-        select_thrice[b] <= scale[2*b +: 2] == 2'd3;
+      for (int j = 0; j < LANES; j++) begin
+        for (int b = 0; b < 4; b++) begin
+          select_once[j][b] <= scale[2*b +: 2] == 2'd1;
+          select_twice[j][b] <= scale[2*b +: 2] == 2'd2;
+          select_thrice[j][b] <= scale[2*b +: 2] == 2'd3;
+        end
       end
       minimum_q <= {1'b0, cfar_min};
     end
@@ -253,9 +258,9 @@ module vbs_cfar
     logic signed [PART_W-1:0] part [4];
 
     for (genvar b = 0; b < 4; b++) begin : g_part
-      assign part[b] = (select_once[b] ? PART_W'(stage2_ref[j]) : '0)
-                     | (select_twice[b] ? PART_W'(stage2_ref[j]) <<< 1 : '0)
-                     | (select_thrice[b] ? stage2_triple[j] : '0);
+      assign part[b] = (select_once[j][b] ? PART_W'(stage2_ref[j]) : '0)
+                     | (select_twice[j][b] ? PART_W'(stage2_ref[j]) <<< 1 : '0)
+                     | (select_thrice[j][b] ? stage2_triple[j] : '0);
     end
 
     assign level_scaled[j] = PRODUCT_W'(stage4_level[j]) <<< 9;
