@@ -8,7 +8,7 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import vbs_ref as ref
-from vbs_ref import (ACC_MAX, BINS, NEAR_BINS, Settings, accumulate, cfar, exp_factor, fix, gauss_newton,
+from vbs_ref import (ACC_MAX, ACC_MIN, BINS, FLOOR_FIRST, NEAR_BINS, Settings, accumulate, cfar, exp_factor, fix, gauss_newton,
                      lane, mul, near_sums, norm, process, recip, scene, sub)
 
 CLEAN_SCENES = [
@@ -162,8 +162,8 @@ def check_format_widths():
                         assert fits(t_ee, 17, False)
                         assert fits(t_iee, 24, False)
                         assert fits(t_iiee, 31, False)
-                        assert fits(t_er, 29, True), t_er
-                        assert fits(t_ier, 36, True), t_ier
+                        assert fits(t_er, 32, True), t_er
+                        assert fits(t_ier, 39, True), t_ier
 
     # moments at their extremes
     full = [0xFFFF] * BINS
@@ -200,26 +200,30 @@ def check_abort_range():
     assert result.trace["y"] == bins
 
 
-def saturating_level(group, lanes):
-    end = min(group * lanes + lanes, NEAR_BINS) - 1
-    before = group * lanes - 1
-    level = (1 << 33) // (before * (before + 1) // 2)
-    assert level * end * (end + 1) // 2 > 1 << 33
-    return level
+def first_overflow(bins, f, a, k, lanes):
+    totals = [0] * 5
+    for group, start in enumerate(range(0, NEAR_BINS, lanes)):
+        for i in range(start, min(start + lanes, NEAR_BINS)):
+            terms = lane(bins[i], i, f, a, k)["terms"]
+            totals = [t + u for t, u in zip(totals, terms)]
+        if any(t > ACC_MAX or t < ACC_MIN for t in totals):
+            return group
+    return None
 
 
-def check_abort_saturation(cases=((50, 2), (35, 3), (60, 2))):
-    for group, lanes in cases:
-        # full floor, empty near bins, k = 0 so that E = 1 on every bin
-        level = saturating_level(group, lanes)
-        f = 256 * 0xFFFF
-        a = level - (f >> 4)
-        assert 0 <= a < 1 << 20
-        sums, saturated = near_sums([0] * BINS, f, a, 0, lanes)
-        assert saturated == group, (group, lanes, saturated)
-        assert sums[4] == -(1 << 39)
+def check_abort_saturation(cases=((60, 2), (80, 2), (100, 2), (60, 3))):
+    for first, lanes in cases:
+        # full-scale step from bin first onwards, which no decay fits
+        bins = [0] * first + [0xFFFF] * (BINS - first)
+        bins[FLOOR_FIRST:] = [0] * (BINS - FLOOR_FIRST)
+        result = process(bins, lanes=lanes)
+        expected = first_overflow(bins, result.f, result.trace["a0"], result.trace["k0"], lanes)
+        assert expected is not None
+        assert (result.cause, result.iteration, result.group) == (1, 1, expected), (first, lanes, result.group)
+        assert result.trace["y"] == bins
 
         # a raw term stream, later groups not accumulated
+        group = expected
         terms = [(0, 0, 0, 0, 0)] * NEAR_BINS
         terms[group * lanes] = (0, 0, 0, 0, ACC_MAX)
         terms[group * lanes - 1] = (0, 0, 0, 0, 1)
@@ -350,6 +354,20 @@ def check_lanes():
         two = process(bins, lanes=2)
         three = process(bins, lanes=3)
         assert two.beats == three.beats
+
+    # a saturating step: the abort group follows the lane grouping
+    bins = [0] * 60 + [0xFFFF] * 68 + [0] * (BINS - 128)
+    two = process(bins, lanes=2)
+    three = process(bins, lanes=3)
+    assert two.cause == three.cause == 1 and two.group != three.group
+
+
+def check_noise_only():
+    # the floor stays in the bins, so noise never crosses a scaled threshold
+    for floor in (100.0, 2500.0):
+        for seed in range(10):
+            clear = process(scene(seed, floor, 0.0, 0.05))
+            assert clear.detections == 0, (floor, seed, clear.detections)
 
 
 def check_exp_rom():

@@ -152,7 +152,7 @@ def lane(b, i, f, a, k):
     t_ee = (e * e) >> 14
     t_iee = i * t_ee
     t_iiee = i * t_iee
-    t_er = (e * r) >> 9
+    t_er = (e * r) >> 5
     t_ier = i * t_er
     return {"e": e, "mv": mv, "r": r, "terms": (t_ee, t_iee, t_iiee, t_er, t_ier)}
 
@@ -186,8 +186,8 @@ def gauss_newton(sums, a, k, settings):
     f_ee = norm(s_ee, -16)
     f_iee = norm(s_iee, -16)
     f_iiee = norm(s_iiee, -16)
-    f_er = norm(s_er, -10)
-    f_ier = norm(s_ier, -10)
+    f_er = norm(s_er, -14)
+    f_ier = norm(s_ier, -14)
     step = {"d": sub(mul(f_ee, f_iiee), mul(f_iee, f_iee))}
     if step["d"][0] <= 0:
         step["cause"] = CAUSE_DETERMINANT
