@@ -90,7 +90,8 @@ Register map
 ------------
 
 Addresses are byte addresses on the 12-bit AXI4-Lite bus, each register 32
-bits wide. Writes honour ``wstrb``. A write to a read-only or unmapped
+bits wide. Address bits 1 and 0 are ignored, so an unaligned address reaches
+the register of its word. Writes honour ``wstrb``. A write to a read-only or unmapped
 address is ignored, and a read of an unmapped address returns zero, both
 with an OKAY response.
 

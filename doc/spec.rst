@@ -450,10 +450,14 @@ reset            stages before every register is reset      minimum assertion
 ================ ========================================== ===================
 ``core_rst_n``   2 synchronizer, 1 distribution, 1 tile      8 core_clk cycles
                  input, 1 clock-gate latch
-``cfg_rst_n``    2 synchronizer, 1 clock-gate latch (on      8 cfg_clk cycles
-                 core_clk: 2 synchronizer, 1 latch)
+``cfg_rst_n``    2 synchronizer, 1 distribution, 1 clock-    8 cfg_clk cycles
+                 gate latch (on core_clk: 2 synchronizer,
+                 1 latch)
 ================ ========================================== ===================
 
-After a reset is released at the port, its internal reset falls two of its
-clock's edges later, and the first transfer may be accepted in the cycle
-after that.
+The port registers (``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite
+ready and valid outputs) take the synchronizer's output directly, and the
+logic behind them takes it one distribution register later, so a port
+never accepts a transfer while the logic behind it is in reset. After a
+reset is released at the port, the first transfer can be accepted on the
+fourth edge of its clock.
