@@ -28,6 +28,7 @@ if {[llength $unchecked]} {
 # clock nets are estimated on M5, whose resistance is a third of the platform's clock figure
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # port buffers

@@ -2,18 +2,30 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_BUILD := build/vbs_top
 TOP_LIB_DIR := $(TOP_BUILD)/lib
+TOP_LOG := $(TOP_BUILD)/logs
 TOP_THREADS := 4
-TILE_ABSTRACT ?= build/vbs_tile/abstract
-TILE_JSON ?= designs/vbs_tile.json
-TILE_DB ?= build/vbs_tile/3_3_place.odb
+TOP_MAX_ROUTING_LAYER := M7
+TOP_PLACE_DENSITY := 0.5
 SRAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vbs_top.json"))["files"]))')
 
+# the placed tile and its views
+TILE_ABSTRACT ?= build/vbs_tile/abstract
+TILE_JSON ?= designs/vbs_tile.json
+TILE_DB ?= build/vbs_tile/3_place.odb
+TILE_VIEWS := $(TILE_ABSTRACT)/vbs_tile.lef $(TILE_ABSTRACT)/vbs_tile_SS.lib
+
+# TILE_CELL_AREA (um2) stands in for the tile's placed database before there is one
+TILE_AREA_SOURCE := $(if $(TILE_CELL_AREA),,$(TILE_DB))
+
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) LIB_DIR=$(TOP_LIB_DIR) OUT_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
 	SRAM_LIB=$(SRAM_LIB) TILE_LIB=$(TILE_ABSTRACT)/vbs_tile_SS.lib TILE_LEF=$(TILE_ABSTRACT)/vbs_tile.lef \
-	SDC_FILE=constraints/vbs_top_func.sdc
+	TILE_DB=$(TILE_DB) TILE_CELL_AREA=$(TILE_CELL_AREA) SDC_FILE=constraints/vbs_top_func.sdc \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top top-bumps
+top_run = mkdir -p $(TOP_LOG) && $(TOP_ENV) $(1) > $(TOP_LOG)/$(2).log 2>&1 || (tail -30 $(TOP_LOG)/$(2).log; exit 1)
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top ci-top top-bumps picture-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_3_pdn.odb
@@ -29,32 +41,42 @@ $(TOP_LIB_DIR)/.unpacked:
 
 # synthesis, with the tile and the SRAMs as black boxes
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) designs/vbs_top.json $(TILE_JSON) flow/synth.tcl flow/synth_top.tcl \
-		$(TILE_ABSTRACT)/vbs_tile_SS.lib $(TOP_LIB_DIR)/.unpacked
-	mkdir -p $(@D)
+		scripts/top_synth_design.py $(TILE_VIEWS) $(TOP_LIB_DIR)/.unpacked
 	python3 scripts/top_synth_design.py designs/vbs_top.json $(TILE_JSON) $(TOP_BUILD)/synth_design.json
-	$(TOP_ENV) TMPDIR=/tmp DESIGN_JSON=$(TOP_BUILD)/synth_design.json KEEP_MIN_COST=1000000 CLOCK_PERIOD_PS=943 \
-		yosys -c flow/synth_top.tcl > $(TOP_BUILD)/1_synth.log 2>&1
+	$(call top_run,DESIGN_JSON=$(TOP_BUILD)/synth_design.json KEEP_MIN_COST=1000000 CLOCK_PERIOD_PS=943 \
+		yosys -c flow/synth_top.tcl,1_synth)
 
 # macros, keep-out, pins and taps
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/floorplan_top.py $(TILE_ABSTRACT)/vbs_tile.lef
-	$(TOP_ENV) NETLIST=$< TILE_DB=$(TILE_DB) openroad -python -exit flow/floorplan_top.py > $(TOP_BUILD)/2_1_floorplan.log 2>&1
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/floorplan_top.py $(TILE_VIEWS) $(TILE_AREA_SOURCE)
+	$(call top_run,NETLIST=$< openroad -python -exit flow/floorplan_top.py,2_1_floorplan)
 
 $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/scan_swap.py
-	openroad -python -exit flow/scan_swap.py $< $@ > $(TOP_BUILD)/2_2_scan.log 2>&1
+	$(call top_run,openroad -python -exit flow/scan_swap.py $< $@,2_2_scan)
 
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_scan.odb flow/pdn_top.tcl
-	$(TOP_ENV) openroad -no_init -exit flow/pdn_top.tcl > $(TOP_BUILD)/2_3_pdn.log 2>&1
+	$(call top_run,openroad -no_init -exit flow/pdn_top.tcl,2_3_pdn)
 
 # timing-driven placement, repair and legalisation
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_3_pdn.odb flow/place_top.tcl constraints/vbs_top_func.sdc
-	$(TOP_ENV) PLACE_DENSITY=0.5 openroad -no_init -exit flow/place_top.tcl > $(TOP_BUILD)/3_place.log 2>&1
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_3_pdn.odb flow/place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
+	$(call top_run,openroad -no_init -exit flow/place_top.tcl,3_place)
 
-check-floorplan-top: $(TOP_BUILD)/3_3_place.odb
-	$(TOP_ENV) TILE_DB=$(TILE_DB) openroad -python -exit scripts/check_floorplan_top.py $<
+# checks
+check-floorplan-top: $(TOP_BUILD)/3_3_place.odb $(TILE_AREA_SOURCE)
+	$(TOP_ENV) openroad -python -exit scripts/check_floorplan_top.py $<
 
 early-top: $(TOP_BUILD)/3_3_place.odb
 	signoff run signoff/vbs_top.toml --early $<
 
+# the top from its synthesized netlist and its floorplan
+ci-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_3_pdn.odb $(TILE_AREA_SOURCE)
+	$(TOP_ENV) openroad -python -exit scripts/check_floorplan_top.py $(TOP_BUILD)/2_3_pdn.odb
+	signoff run signoff/vbs_top.toml --early $(TOP_BUILD)/1_synth.v
+
 # the bump list for sign-off follows the M9 straps
 top-bumps: $(TOP_BUILD)/2_3_pdn.odb
 	openroad -python -exit scripts/top_bumps.py $< signoff/vbs_top_power.toml
+
+picture-top: runs/vbs_top_place.png
+
+runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
+	$(call top_run,IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -no_display -exit flow/picture_top.tcl,picture)
