@@ -1,0 +1,31 @@
+set platform $::env(PLATFORM_DIR)
+set lib_dir $::env(LIB_DIR)
+source $platform/liberty_suppressions.tcl
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
+        read_liberty $lib
+    }
+}
+
+set_thread_count 8
+
+# reading the constraints, a name that matches nothing stops the flow
+proc read_constraints {file} {
+    set ::constraint_warnings {}
+    rename ::sta::sta_warn ::sta::sta_warn_logged
+    proc ::sta::sta_warn {id message} {
+        lappend ::constraint_warnings "STA-$id $message"
+        ::sta::sta_warn_logged $id $message
+    }
+    set failed [catch {read_sdc $file} result]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_logged ::sta::sta_warn
+    if {$failed} {
+        error $result
+    }
+    if {[llength $::constraint_warnings]} {
+        error "$file: [join $::constraint_warnings {; }]"
+    }
+}

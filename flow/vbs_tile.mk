@@ -1,0 +1,19 @@
+export DESIGN_JSON ?= designs/vbs_tile.json
+export SDC_FILE ?= constraints/vbs_tile_flow.sdc
+export CLOCK_PERIOD_PS = 943
+
+# synthesis
+export KEEP_MIN_COST ?= 2000
+
+# floorplan
+export DIE_WIDTH ?= 90.0
+export DIE_HEIGHT ?= 90.0
+export TARGET_UTILIZATION = 58
+
+# placement
+export PLACE_DENSITY ?= 0.68
+export PLACE_REPAIR_TIMING ?= 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
