@@ -32,13 +32,13 @@ $(LIB_DIR)/.unpacked:
 # synthesis
 synth: $(OUT_DIR)/1_synth.v
 
-$(OUT_DIR)/1_synth.v: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(LIB_DIR)/.unpacked
+$(OUT_DIR)/1_synth.v: flow/synth.tcl flow/vbs_tile.mk $(DESIGN_JSON) $(RTL_FILES) $(LIB_DIR)/.unpacked
 	$(call run,yosys -c flow/synth.tcl,1_synth)
 
 # floorplan
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
-$(OUT_DIR)/2_1_floorplan.odb: $(OUT_DIR)/1_synth.v flow/floorplan.tcl flow/libs.tcl $(SDC_FILES)
+$(OUT_DIR)/2_1_floorplan.odb: $(OUT_DIR)/1_synth.v flow/floorplan.tcl flow/vbs_tile.mk
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
 
 $(OUT_DIR)/2_2_scan.odb: $(OUT_DIR)/2_1_floorplan.odb flow/scan_swap.py
@@ -53,13 +53,13 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_3_pdn.odb flow/tile_pins.py
 # placement
 place: $(OUT_DIR)/3_place.odb
 
-$(OUT_DIR)/3_1_place_gp.odb: $(OUT_DIR)/2_floorplan.odb flow/global_place.tcl
+$(OUT_DIR)/3_1_place_gp.odb: $(OUT_DIR)/2_floorplan.odb flow/global_place.tcl flow/vbs_tile.mk flow/libs.tcl $(SDC_FILES)
 	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
 
 $(OUT_DIR)/3_2_place_scan.odb: $(OUT_DIR)/3_1_place_gp.odb flow/scan_stitch.py
 	$(call run,$(OPENROAD_PYTHON) flow/scan_stitch.py $< $@,3_2_place_scan)
 
-$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_place_scan.odb flow/place.tcl
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_place_scan.odb flow/place.tcl flow/vbs_tile.mk flow/libs.tcl $(SDC_FILES)
 	$(call run,$(OPENROAD) flow/place.tcl,3_3_place)
 
 # views of the placed tile for the top
@@ -69,7 +69,7 @@ abstract: $(OUT_DIR)/abstract/vbs_tile.lef $(OUT_DIR)/abstract/vbs_tile_SS.lib \
 $(OUT_DIR)/abstract/vbs_tile.lef: $(OUT_DIR)/3_place.odb flow/abstract.tcl
 	$(call run,env VIEW=lef CORNER=SS $(OPENROAD) flow/abstract.tcl,4_abstract_lef)
 
-$(OUT_DIR)/abstract/vbs_tile_%.lib: $(OUT_DIR)/3_place.odb flow/abstract.tcl constraints/vbs_tile_func.sdc
+$(OUT_DIR)/abstract/vbs_tile_%.lib: $(OUT_DIR)/3_place.odb flow/abstract.tcl $(SDC_FILES)
 	$(call run,env VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl,4_abstract_$*)
 
 # checks

@@ -8,7 +8,6 @@ foreach vt {L SL} {
 
 read_verilog $out/1_synth.v
 link_design vbs_tile
-read_constraints $::env(SDC_FILE)
 
 # outline
 # the core is a whole number of sites and rows, two rows inside the die

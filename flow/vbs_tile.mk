@@ -6,8 +6,8 @@ export CLOCK_PERIOD_PS = 943
 export KEEP_MIN_COST ?= 2000
 
 # floorplan
-export DIE_WIDTH ?= 90.0
-export DIE_HEIGHT ?= 90.0
+export DIE_WIDTH ?= 105.6
+export DIE_HEIGHT ?= 105.6
 export TARGET_UTILIZATION = 58
 
 # placement

@@ -140,40 +140,35 @@ def check_macros():
 
 def check_taps():
     # each cell needs a tap within the distance on both of its wells: its own
-    # row serves both, the rows below and above each serve one
+    # row serves both, the rows below and above each serve one; a cell that is
+    # not legalized yet counts in the row under its centre
     limit = block.getDbUnitsPerMicron() * targets["tap_distance_um"]
-    rows = {}
+    rows = sorted(row.getBBox().yMin() for row in block.getRows())
+    if not rows:
+        return False, "no rows"
+    height = next(iter(block.getRows())).getBBox().dy()
     taps = {}
     cells = []
     for inst in block.getInsts():
         if not inst.isPlaced() or inst.getMaster().isBlock():
             continue
         box = inst.getBBox()
-        centre = (box.xMin() + box.xMax()) / 2
+        x = (box.xMin() + box.xMax()) / 2
+        row = rows[0] + (((box.yMin() + box.yMax()) // 2 - rows[0]) // height) * height
         if inst.getMaster().getType() == "CORE_WELLTAP":
-            taps.setdefault(box.yMin(), []).append(centre)
+            taps.setdefault(row, []).append(x)
         else:
-            cells.append((inst.getName(), box.yMin(), centre))
-    for row in block.getRows():
-        rows[row.getBBox().yMin()] = row.getBBox().dy()
-    for y in taps:
-        taps[y].sort()
+            cells.append((inst.getName(), row, x))
     if not taps:
         return False, "no taps"
 
-    def nearest(y, x):
-        positions = taps.get(y, [])
-        return min((abs(position - x) for position in positions), default=math.inf)
+    def nearest(row, x):
+        return min((abs(position - x) for position in taps.get(row, [])), default=math.inf)
 
     far = []
-    for name, y, x in cells:
-        height = rows.get(y)
-        if height is None:
-            far.append(f"{name} off the rows")
-            continue
-        below = min(nearest(y, x), nearest(y - height, x))
-        above = min(nearest(y, x), nearest(y + height, x))
-        if max(below, above) > limit:
+    for name, row, x in cells:
+        own = nearest(row, x)
+        if max(min(own, nearest(row - height, x)), min(own, nearest(row + height, x))) > limit:
             far.append(name)
     return not far, f"{len(cells)} cells within {targets['tap_distance_um']:.0f} um of a tap on both wells" \
         if not far else f"{len(far)} cells too far from a tap: {', '.join(far[:5])}"

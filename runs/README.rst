@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+worst setup or hold slack at the SS corner with the functional constraints
+of the flow, 5% derates and 28 ps (setup) or 8 ps (hold) of uncertainty.
+Before the clock tree is built the clocks are ideal, so hold figures there
+show only the data paths. Area is the area of every standard cell,
+taps included, and its share of the core.
+
+=================== ======================== ======== ======== ========= ========== ===== =====================
+run                 stage reached            WNS (ps) TNS (ps) hold (ps) overflow   DRC   area
+=================== ======================== ======== ======== ========= ========== ===== =====================
+tile_outline_90     global placement refused n/a      n/a      n/a       n/a        n/a   5,687 um2, 72%
+tile_place_112      placement                +14.7    0        +10.1     0 tiles    n/a   6,326 um2, 52%
+tile_place_106      placement                +38.9    0        +10.2     0 tiles    n/a   6,224 um2, 57.0%
+=================== ======================== ======== ======== ========= ========== ===== =====================
+
+The records:
+
+* ``tile_first_placement.rst``: the first synthesis and placements of
+  ``vbs_tile`` (all three rows above), with the cell counts that size the
+  tile and the derivation of its outline.
+
+``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``.
