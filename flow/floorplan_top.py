@@ -61,6 +61,7 @@ margin = 4 * row_h
 keepout = 45.0
 clearance = 5.0
 utilization = 0.54
+middle_channel = 16.0
 
 # cell area by the architecture's definition
 top_cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight())
@@ -75,18 +76,24 @@ else:
                          for i in tile_block.getInsts()) / tile_block.getDbUnitsPerMicron() ** 2
 cell_area = top_cell_area + 8 * tile_cell_area + 16 * sram_w * sram_h
 
-# outline: width from the tile row, height from the utilization
+# outline: width from the tile row, height from the utilization unless the band
+# would leave too little room for the middle channel or put the keep-out on the lower SRAM row
 # with a little room for place_macro to snap the tiles onto the tracks
 core_w = 4 * tile_w + 3 * tile_channel + 0.1
 core_w = site_w * -(-core_w // site_w)
-core_h = (cell_area / utilization + keepout * keepout) / core_w
-core_h = row_h * -(-core_h // row_h)
+heights = {
+    "utilization": (cell_area / utilization + keepout * keepout) / core_w,
+    "middle channel": 2 * (tile_h + band_gap + sram_h) + middle_channel,
+    "keep-out above the lower row": (margin + tile_h + band_gap + sram_h + clearance + keepout / 2) / 0.55 - 2 * margin,
+}
+binding = max(heights, key=heights.get)
+core_h = row_h * -(-heights[binding] // row_h)
 die_w = core_w + 2 * margin
 die_h = core_h + 2 * margin
 band = core_h - 2 * tile_h
 print(f"floorplan: cells {cell_area:.0f} um2 (top {top_cell_area:.0f}, tile {tile_cell_area:.0f}, "
       f"SRAM {sram_w * sram_h:.1f}), core {core_w:.3f} x {core_h:.3f}, die {die_w:.3f} x {die_h:.3f}, "
-      f"aspect {die_w / die_h:.2f}, band {band:.1f}")
+      f"aspect {die_w / die_h:.2f}, band {band:.1f}, height set by the {binding}")
 
 floorplan = design.getFloorplan()
 floorplan.initFloorplan(odb.Rect(0, 0, dbu_of(die_w), dbu_of(die_h)),
@@ -201,16 +208,17 @@ if faults:
     sys.exit(1)
 
 # pins
-stream_x = 0.55 * die_w
+# north and south pins lie only above the tile channels, whose rows take their buffers
+channel = [(box(tiles[c])[2], box(tiles[c + 1])[0]) for c in range(3)]
+excluded = [f"-exclude top:{box(tiles[c])[0]:.3f}-{box(tiles[c])[2]:.3f}" for c in range(4)]
+excluded += [f"-exclude bottom:{box(tiles[c])[0]:.3f}-{box(tiles[c])[2]:.3f}" for c in range(4, 8)]
 mid_y = (lower_y + sram_h + upper_y) / 2
-middle_x = 0.5 * die_w
 design.evalTclString(f"""
-set_io_pin_constraint -region top:{stream_x - 60:.3f}-{stream_x + 60:.3f} -pin_names [get_ports s_axis_*]
+set_io_pin_constraint -region top:{channel[1][0]:.3f}-{channel[2][1]:.3f} -pin_names [get_ports s_axis_*]
 set_io_pin_constraint -region right:{mid_y - 30:.3f}-{mid_y + 30:.3f} -pin_names [get_ports m_axis_*]
-set_io_pin_constraint -region bottom:{middle_x - 6:.3f}-{middle_x + 6:.3f} -pin_names [get_ports {{core_clk cfg_clk core_rst_n cfg_rst_n}}]
-set_io_pin_constraint -region bottom:{ko_x1:.3f}-{middle_x - 8:.3f} -pin_names [get_ports s_axil_*]
-set_io_pin_constraint -region bottom:{middle_x + 8:.3f}-{middle_x + 80:.3f} -pin_names [get_ports scan_*]
-place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+set_io_pin_constraint -region bottom:{channel[1][0]:.3f}-{channel[1][1]:.3f} -pin_names [get_ports {{core_clk cfg_clk core_rst_n cfg_rst_n s_axil_*}}]
+set_io_pin_constraint -region bottom:{channel[2][0]:.3f}-{channel[2][1]:.3f} -pin_names [get_ports scan_*]
+place_pins -hor_layers M6 -ver_layers M7 -min_distance 1 -min_distance_in_tracks {" ".join(excluded)}
 """)
 
 # rows cut around the keep-out, since tapcell cuts them only around macros

@@ -32,16 +32,42 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # port buffers
+# scan_en is constant in both modes, which would leave its 3,000 loads on the
+# driving cell, so its case analysis is lifted while ports and nets are buffered
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
+
+# port buffers beside their pins, so that repair drives the long wires from the edge
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [$term getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+}
+
+# one tie cell beside each constant load, since synthesis shares one across the die
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 $tie
+    estimate_parasitics -placement
+}
 write_db $out/3_1_place_gp.odb
 
 # electrical repair
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 write_db $out/3_2_repair.odb

@@ -79,4 +79,4 @@ top-bumps: $(TOP_BUILD)/2_3_pdn.odb
 picture-top: runs/vbs_top_place.png
 
 runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
-	$(call top_run,IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -no_display -exit flow/picture_top.tcl,picture)
+	$(call top_run,IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_top.tcl,picture)

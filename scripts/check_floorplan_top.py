@@ -13,6 +13,8 @@ from openroad import Design, Tech
 
 TARGETS = {
     "settings": "flow/top.mk",
+    "aspect": 1.3,
+    "aspect_tolerance": 0.15,
     "utilization_pct": 54.0,
     "utilization_tolerance_pct": 3.0,
     "keepout_um": 45.0,
@@ -67,6 +69,14 @@ def keepout_box(block):
     x = die[0] + TARGETS["keepout_centre"][0] * (die[2] - die[0])
     y = die[1] + TARGETS["keepout_centre"][1] * (die[3] - die[1])
     return [x - size / 2, y - size / 2, x + size / 2, y + size / 2]
+
+
+def check_outline(design, block):
+    die = box_um(block, block.getDieArea())
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    ok = abs(aspect - TARGETS["aspect"]) <= TARGETS["aspect_tolerance"]
+    return ok, f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {aspect:.2f} : 1 " \
+        f"(target {TARGETS['aspect']} +/- {TARGETS['aspect_tolerance']})"
 
 
 def check_keepout(design, block):
@@ -260,7 +270,7 @@ def check_layers(design, block):
         if not faults else "; ".join(faults[:10])
 
 
-CHECKS = ["keepout", "orientation", "spacing", "channels", "pins", "utilization", "layers"]
+CHECKS = ["outline", "keepout", "orientation", "spacing", "channels", "pins", "utilization", "layers"]
 
 
 def run(design, block):
