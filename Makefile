@@ -59,8 +59,9 @@ $(OUT_DIR)/3_1_place_gp.odb: $(OUT_DIR)/2_floorplan.odb flow/global_place.tcl fl
 $(OUT_DIR)/3_2_place_scan.odb: $(OUT_DIR)/3_1_place_gp.odb flow/scan_stitch.py
 	$(call run,$(OPENROAD_PYTHON) flow/scan_stitch.py $< $@,3_2_place_scan)
 
-$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_place_scan.odb flow/place.tcl flow/vbs_tile.mk flow/libs.tcl $(SDC_FILES)
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_place_scan.odb flow/place.tcl flow/report_place.tcl flow/vbs_tile.mk flow/libs.tcl $(SDC_FILES)
 	$(call run,$(OPENROAD) flow/place.tcl,3_3_place)
+	$(call run,$(OPENROAD) flow/report_place.tcl,3_4_report)
 
 # views of the placed tile for the top
 abstract: $(OUT_DIR)/abstract/vbs_tile.lef $(OUT_DIR)/abstract/vbs_tile_SS.lib \
@@ -93,5 +94,6 @@ runs/vbs_tile_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl flow/picture.py
 clean-tile:
 	rm -rf $(OUT_DIR)/*.odb $(OUT_DIR)/*.v $(OUT_DIR)/logs $(OUT_DIR)/reports $(OUT_DIR)/abstract
 
-# targets of the top level
+# targets of the top level, and the project's own checks
 -include flow/top.mk
+-include flow/checks.mk

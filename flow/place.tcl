@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] libs.tcl]
 set out $::env(OUT_DIR)
-set reports $out/reports
-file mkdir $reports
 read_db $out/3_2_place_scan.odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -34,31 +32,3 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $out/3_place.odb
-
-# reports
-estimate_parasitics -placement
-report_tns > $reports/3_place_tns.rpt
-report_wns > $reports/3_place_wns.rpt
-report_worst_slack -min >> $reports/3_place_wns.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/3_place_endpoints.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
-tee -file $reports/3_place_area.rpt -quiet {report_design_area}
-
-# threshold voltage mix
-set counts [dict create L 0 SL 0]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> vt]} {
-        dict incr counts $vt
-    }
-}
-set total [expr {[dict get $counts L] + [dict get $counts SL]}]
-set report [open $reports/3_place_vt.rpt w]
-puts $report [format "cells %d  LVT %d  SLVT %d (%.1f%%)" $total [dict get $counts L] [dict get $counts SL] \
-    [expr {100.0 * [dict get $counts SL] / $total}]]
-close $report
-
-foreach name {tns wns endpoints electrical area vt} {
-    puts [string trim [read [open $reports/3_place_$name.rpt]]]
-}
