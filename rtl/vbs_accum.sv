@@ -28,7 +28,15 @@ module vbs_accum
   localparam int LANE_BITS = $clog2(LANES);
 
   // group totals as signed numbers, the unsigned terms with a zero sign bit
-  localparam int PRE_W [SUMS] = '{18 + LANE_BITS, 25 + LANE_BITS, 32 + LANE_BITS, 32 + LANE_BITS, 39 + LANE_BITS};
+  function automatic int pre_width(input int n);
+    case (n)
+      0: return 18 + LANE_BITS;
+      1: return 25 + LANE_BITS;
+      2: return 32 + LANE_BITS;
+      3: return 32 + LANE_BITS;
+      default: return 39 + LANE_BITS;
+    endcase
+  endfunction
 
   // Kogge-Stone sum, written out so that synthesis keeps the log-depth carries
   function automatic logic [ACC_W:0] prefix_sum(input logic [ACC_W:0] a, input logic [ACC_W:0] b);
@@ -78,7 +86,7 @@ module vbs_accum
   logic [SUMS-1:0]         pre_valid;
 
   for (genvar n = 0; n < SUMS; n++) begin : g_sum
-    localparam int W = PRE_W[n];
+    localparam int W = pre_width(n);
 
     logic signed [W-1:0] pre_total;
     logic                pre_valid_q;
