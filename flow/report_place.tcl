@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # reports
 report_tns > $reports/3_place_tns.rpt
 report_wns > $reports/3_place_wns.rpt
+report_worst_slack -max >> $reports/3_place_wns.rpt
 report_worst_slack -min >> $reports/3_place_wns.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \

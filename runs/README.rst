@@ -22,4 +22,8 @@ The records:
   ``vbs_tile`` (all three rows above), with the cell counts that size the
   tile and the derivation of its outline.
 
-``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``.
+``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``, with
+the pins on the south edge and the M5 supply straps in dark blue. The cells
+are coloured by unit: the tile's own logic blue, lane 0 of ``vbs_model``
+orange and lane 1 yellow, ``vbs_floor`` red, ``vbs_cfar`` teal,
+``vbs_solver`` green, ``vbs_accum`` purple and ``vbs_tile_ctrl`` pink.

@@ -144,9 +144,7 @@ Not checked
 -----------
 
 The clock tree, routing, parasitics, the FF corner and hold with real
-clocks are not part of these runs. The RTL was placed as it stood before
-its first commit, so the figures must be taken again on the committed
-RTL. The ``ci-tile`` target was seen to fail on an SDC name that matches
+clocks are not part of these runs. The ``ci-tile`` target was seen to fail on an SDC name that matches
 nothing and on an output without a delay, but not on an unconnected supply
 pin. The ``scan_en`` net is still a buffer chain (about 1.4 ns), which fits
 the shift budget but is no designed tree.
