@@ -25,7 +25,7 @@
     "files": ["tb/vbs_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases/tile"],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=divergence", "+test=settings", "+test=grant", "+test=reset", "+test=packets", "+test=edges"]
   },
   "spec": "doc/spec.rst",
   "model": "model/vbs_ref.py",

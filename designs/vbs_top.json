@@ -61,9 +61,7 @@
     "data": [
       "tests/cases/top"
     ],
-    "plusargs": [
-      "+test=workload"
-    ]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=packets", "+test=divergence", "+test=settings", "+test=status", "+test=registers", "+test=core_reset", "+test=cfg_reset", "+test=both_resets", "+test=result_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/vbs_ref.py",

@@ -1,0 +1,5 @@
+.PHONY: ci
+
+# the landing checks, with one closing line of counts
+ci:
+	scripts/ci.sh
