@@ -97,3 +97,4 @@ clean-tile:
 # targets of the top level, and the project's own checks
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/ci.mk
