@@ -60,6 +60,7 @@ band_gap = 5.0
 margin = 4 * row_h
 keepout = 45.0
 clearance = 5.0
+row_clearance = 2.5
 utilization = 0.54
 middle_channel = 16.0
 
@@ -84,7 +85,7 @@ core_w = site_w * -(-core_w // site_w)
 heights = {
     "utilization": (cell_area / utilization + keepout * keepout) / core_w,
     "middle channel": 2 * (tile_h + band_gap + sram_h) + middle_channel,
-    "keep-out above the lower row": (margin + tile_h + band_gap + sram_h + clearance + keepout / 2) / 0.55 - 2 * margin,
+    "keep-out above the lower row": (margin + tile_h + band_gap + sram_h + row_clearance + keepout / 2) / 0.55 - 2 * margin,
 }
 binding = max(heights, key=heights.get)
 core_h = row_h * -(-heights[binding] // row_h)

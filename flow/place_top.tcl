@@ -65,8 +65,9 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 write_db $out/3_1_place_gp.odb
 
 # electrical repair
+# margins keep the slews within their limits once the cells are legalized
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
