@@ -24,7 +24,7 @@ reading of the plan against the requirements gave cases S1 to S5.
      - A counter behind a closed clock gate keeps its value through a core reset.
      - high
      - ``vbs_clock_gate`` ORs the reset of the registers behind it into the enable. The latch adds one cycle to the minimum reset length.
-     - top bench reset runs: every readable register and output flag checked after reset
+     - top bench ``core_reset``, ``cfg_reset`` and ``both_resets``: every readable register and output flag checked after reset
    * - R3
      - Top flops clocked up to 200 ps before the tile registers miss hold on about 900 tile inputs at FF, and tile 0's result bus misses setup over 380 um.
      - high
@@ -34,7 +34,7 @@ reading of the plan against the requirements gave cases S1 to S5.
      - With registered ports, a valid/ready result handshake sends beat 0 twice or drops a beat under backpressure.
      - medium
      - ``res_ready`` is a grant for one whole result, and the tile sends four beats back to back.
-     - top bench ``backpressure``, tile bench grant run
+     - top bench ``backpressure``, tile bench ``grant``
    * - R5
      - A one-cycle core event launched on a cfg_clk edge is never seen by cfg_clk.
      - medium
@@ -54,7 +54,7 @@ reading of the plan against the requirements gave cases S1 to S5.
      - A core reset in mid-result drops ``tvalid`` without ``tlast``, and an unreset receiver merges two results.
      - medium
      - Stream neighbours share ``core_rst_n``, stated in the integration notes.
-     - top bench core reset in each beat of a result
+     - top bench ``result_reset``: a core reset in each beat of a result
    * - R9
      - A 130-beat packet with a gap before a late ``tlast``: the buffer is taken before the ``tlast`` and the flag is lost.
      - medium
@@ -64,22 +64,22 @@ reading of the plan against the requirements gave cases S1 to S5.
      - Saturation does not commute with the lane pre-add, so results depend on ``LANES``.
      - medium
      - Specification and model take ``LANES`` as a parameter, and saturation is decided per lane group.
-     - top bench ``divergence``, model checks
+     - top bench ``divergence`` (saturation on groups 27, 37 and 63), model check ``check_lanes``
    * - R11
      - The second column's upper pair overlaps the third column's pair by 15 um, and the SRAM area was taken from Liberty.
      - medium
      - Upper row placed explicitly, one pair west of the keep-out, three abutting east of it. Sizes from the LEF.
-     - floorplan check of the placed top
+     - ``scripts/check_floorplan_top.py`` on the placed top
    * - S1
      - With the floor subtracted, the CFAR reference mean is near zero, so noise bins pass a scaled threshold, and a fixed minimum cannot serve both clear air and sunlight.
      - high
      - Pass 2 subtracts only ``A exp(-k i)`` and keeps ``F``. An aborted fit subtracts nothing.
-     - model check: noise-only scenes at F = 100 and 2,500 report no detection
+     - model check ``check_noise_only``: clear-air scenes at F = 100 and 2,500 report no detection
    * - S2
      - After a long output stall a western tile holds two results. A stale grant lets it start the second one out of turn.
      - medium
      - ``res_ready`` is held until ``res_last`` and then low for at least one cycle. A tile must see it low before it starts another result.
-     - tile bench grant run: grant held high over a tile with two finished results
+     - tile bench ``grant``: grant held high over a tile with two finished results
    * - S3
      - A short packet's buffer becomes FULL before its zero padding is written, so an idle tile reads stale bins.
      - medium
@@ -89,9 +89,9 @@ reading of the plan against the requirements gave cases S1 to S5.
      - The live settings take the core reset, or open their gate for it, so a core reset loses the settings, and a commit just before a core reset is lost.
      - medium
      - Live settings and the commit detector are reset only by the cfg reset synchronized to core_clk, and their gate opens only for a commit or that reset.
-     - top bench core and cfg reset runs
+     - top bench ``core_reset`` and ``cfg_reset``
    * - S5
      - Asynchronous reset assertion reaches synchronous-reset flops at different edges, and the synchronizer flops cannot be scanned.
      - medium
      - Plain two-flop synchronizers without asynchronous clear, so both reset edges are synchronous and the flops are scanned.
-     - crossings check of the final netlist (not run yet), top bench reset runs
+     - four-state reset check (``make four-state``), top bench ``both_resets``; crossings check of the final netlist not run yet
