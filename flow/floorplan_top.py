@@ -70,6 +70,8 @@ top_cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight())
 if os.environ.get("TILE_CELL_AREA"):
     tile_cell_area = float(os.environ["TILE_CELL_AREA"])
 else:
+    if not os.path.isfile(os.environ.get("TILE_DB", "")):
+        sys.exit(f"floorplan: no placed tile database at {os.environ.get('TILE_DB')!r} for the tile's cell area")
     tile_db = odb.dbDatabase.create()
     odb.read_db(tile_db, os.environ["TILE_DB"])
     tile_block = tile_db.getChip().getBlock()
@@ -77,9 +79,9 @@ else:
                          for i in tile_block.getInsts()) / tile_block.getDbUnitsPerMicron() ** 2
 cell_area = top_cell_area + 8 * tile_cell_area + 16 * sram_w * sram_h
 
-# outline: width from the tile row, height from the utilization unless the band
-# would leave too little room for the middle channel or put the keep-out on the lower SRAM row
-# with a little room for place_macro to snap the tiles onto the tracks
+# outline: width from the tile row, height from the utilization unless that leaves too
+# little middle channel or puts the keep-out on the lower SRAM row
+# the width has a little room for place_macro to snap the tiles onto the tracks
 core_w = 4 * tile_w + 3 * tile_channel + 0.1
 core_w = site_w * -(-core_w // site_w)
 heights = {
@@ -166,7 +168,7 @@ def gap(a, b):
 
 macros = list(tiles.values()) + list(srams.values())
 ko_box = [ko_x0, ko_y0, ko_x1, ko_y1]
-die_box = [0, 0, die_w, die_h]
+grid = tech.getDB().getTech().getManufacturingGrid()
 for inst in macros:
     b = box(inst)
     if b[0] < core_x0 - 1e-3 or b[1] < core_y0 - 1e-3 or b[2] > core_x1 + 1e-3 or b[3] > core_y1 + 1e-3:
@@ -174,7 +176,7 @@ for inst in macros:
     d = gap(b, ko_box)
     if d < 2.0:
         faults.append(f"{inst.getName()} is {d:.3f} um from the keep-out, under 2 um")
-    if inst.getLocation()[0] % dbu_of(0.001) or inst.getLocation()[1] % dbu_of(0.001):
+    if inst.getLocation()[0] % grid or inst.getLocation()[1] % grid:
         faults.append(f"{inst.getName()} is off the manufacturing grid")
 for i, a in enumerate(macros):
     for b in macros[i + 1:]:

@@ -9,8 +9,8 @@ clock tree, and the SRAM has only its typical view derated by 10%. Every
 figure here is therefore an estimate with ideal clocks.
 
 Synthesis gave 12,842 cells and 1,812 um2, of which 2,753 are flops. With
-four threads the stages took about 20 s (synthesis), 5 s (floorplan), 2 min
-(grid) and 3 min (placement).
+four threads the stages took about 15 s (synthesis), 3 s (floorplan), 2 min
+(grid) and 2.5 min (placement), 4.5 min from a clean build.
 
 Outline
 -------
