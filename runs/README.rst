@@ -14,10 +14,14 @@ run                 stage reached            WNS (ps) TNS (ps) hold (ps) overflo
 tile_outline_90     global placement refused n/a      n/a      n/a       n/a        n/a   5,687 um2, 72%
 tile_place_112      placement                +14.7    0        +10.1     0 tiles    n/a   6,326 um2, 52%
 tile_place_106      placement                +38.9    0        +10.2     0 tiles    n/a   6,224 um2, 57.0%
+top_place_90        placement                -24.9    -201.3   n/a       n/a        n/a   90 um tile abstract
+top_place_106_r     placement                +2.6     0        n/a       n/a        n/a   149,857 um2 core, 51.7%
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
 
+* ``top_first_placement.rst``: the top's outline, macro placement and
+  placements, with the faults of the first one and their fixes.
 * ``tile_first_placement.rst``: the first synthesis and placements of
   ``vbs_tile`` (all three rows above), with the cell counts that size the
   tile and the derivation of its outline.

@@ -20,9 +20,10 @@ tree, routing, GDS and a whole `signoff run` are not done yet.
 | tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff --only bench`, build/me runs at 3bf7822 |
 | block cycles per histogram | at most 230 | 183 | top bench `workload`, 3bf7822 |
 | tile setup WNS after placement, SS, 5% OCV, 28 ps | at least -47 ps | +38.9 ps | `tile_place_106`, 599dfa5 |
-| top setup WNS after placement, SS | at least -47 ps | see runs/README.rst | `top_place` |
+| top setup WNS after placement, SS, 5% OCV, 28 ps | at least -47 ps | +2.6 ps (estimate: tile abstract without clock tree, SRAM typical view) | `top_place_106_r`, 6e4ce88 |
 | tile cells (synthesis) | at most 56,000 | 41,999 | `tile_place_106` |
 | tile utilization | 58% | 57.0% | `tile_place_106` |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 51.7% (open) | `top_place_106_r` |
 | SLVT share | at most 35% | 0% in the tile | `tile_place_106` |
 | hold, routing, IR drop, DRC, LVS | every one | not run | |
 
