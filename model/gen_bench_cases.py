@@ -395,6 +395,107 @@ def negative_y_scene(lanes, seed):
     raise SystemExit("no negative fog-free bins found")
 
 
+def er_carries(bins, lanes):
+    # groups on which a positive S_Er carries into the bits above its group total, where the
+    # accumulator picks its upper bits from the register and its two neighbours
+    split = 32 + (lanes - 1).bit_length()
+    result = ref.process(bins, lanes=lanes)
+    trace = result.trace
+    if result.cause or "a0" not in trace:
+        return 0
+    points = [(trace["a0"], trace["k0"])] + [(step["a"], step["k"]) for step in trace["iterations"]]
+    carries = 0
+    for a, k in points[:ref.ITERATIONS]:
+        total = 0
+        for start in range(0, ref.NEAR_BINS, lanes):
+            members = range(start, min(start + lanes, ref.NEAR_BINS))
+            group = sum(ref.lane(bins[i], i, trace["f"], a, k)["terms"][3] for i in members)
+            if total >= 0 and (total + group) >> split > total >> split:
+                carries += 1
+            total += group
+    return carries
+
+
+@functools.lru_cache
+def carry_scenes(lanes, seed):
+    # slow fog with a strong target inside the fit window, which lifts the start guess well above
+    # the fog, so that S_Er passes the split in a later iteration
+    rng = random.Random(seed)
+    scenes = []
+    for attempt in range(2000):
+        floor = rng.choice([0, 10, 100, 1000])
+        amplitude = rng.uniform(10000, 25000)
+        decay = math.exp(rng.uniform(math.log(0.002), math.log(0.02)))
+        height = rng.uniform(20000, 60000)
+        centre = rng.uniform(10, 90)
+        width = rng.uniform(1, 6)
+        means = [floor + (amplitude * math.exp(-decay * i) if i < ref.NEAR_BINS else 0)
+                 + height * math.exp(-0.5 * ((i - centre) / width) ** 2) for i in range(ref.BINS)]
+        bins = means_to_bins(means, seed + attempt)
+        if er_carries(bins, lanes):
+            scenes.append(bins)
+            if len(scenes) == 3:
+                break
+    # at three lanes the split is one bit higher and may not be reached
+    if not scenes and lanes == 2:
+        raise SystemExit("no histogram found whose S_Er carries into its upper bits")
+    return scenes
+
+
+def raised_products(bins, lanes):
+    # the record with every solver product raised by 8, as a wrong carry low in the multiplier's tree would give
+    exact = ref.mul
+    moved = [False]
+
+    def raised(a, b):
+        product = exact(a, b)
+        if a[0] and b[0]:
+            product = ref.norm(a[0] * b[0] + 8, a[1] + b[1])
+            moved[0] = moved[0] or product != exact(a, b)
+        return product
+
+    ref.mul = raised
+    try:
+        beats = ref.process(bins, lanes=lanes).beats
+    finally:
+        ref.mul = exact
+    return beats if moved[0] else None
+
+
+@functools.lru_cache
+def product_scene(lanes, seed):
+    # a fog step of more than 1,024 counts keeps the last bits of dA in A, and variations of the
+    # near bins move the products until one of them lies within 8 of its truncation boundary
+    rng = random.Random(seed)
+    base = None
+    for attempt in range(500):
+        floor = rng.choice([10, 100, 1000])
+        amplitude = rng.uniform(10000, 60000)
+        decay = math.exp(rng.uniform(math.log(0.01), math.log(0.3)))
+        height = rng.uniform(5000, 40000)
+        centre = rng.uniform(5, 100)
+        width = rng.uniform(1, 6)
+        means = [floor + (amplitude * math.exp(-decay * i) if i < ref.NEAR_BINS else 0)
+                 + height * math.exp(-0.5 * ((i - centre) / width) ** 2) for i in range(ref.BINS)]
+        noise = random.Random(300000 * seed + attempt + 1)
+        bins = [min(max(ref.poisson(noise, mean), 0), 0xFFFF) for mean in means]
+        result = ref.process(bins, lanes=lanes)
+        steps = [ref.fix(step["da"], 4) for step in result.trace["iterations"] if "da" in step]
+        if not result.cause and steps and max(abs(step) for step in steps) >= 1 << 14:
+            base = bins
+            break
+    for attempt in range(20000 if base else 0):
+        bins = list(base)
+        for i in rng.sample(range(10, ref.NEAR_BINS), 6):
+            bins[i] = max(0, bins[i] + rng.randint(-300, 300))
+        beats = raised_products(bins, lanes)
+        if beats is not None and beats != ref.process(bins, lanes=lanes).beats:
+            return bins
+    if lanes == 2:
+        raise SystemExit("no histogram found whose record depends on the low product bits")
+    return None
+
+
 def malformed_lengths():
     # beats sent for each packet: short, normal and long, and a late tlast on the 129th beat
     return [1, 2, 33, 64, 127, 128, 129, 131, 200, 129]
@@ -455,6 +556,13 @@ def build(lanes, level):
         cases.add(EDGES, bins, channel_of(700 + len(cases.cases)), settings, padded=padded)
     if level == "tile":
         cases.add(EDGES, negative_y_scene(lanes, 8000), channel_of(800), padded=padded)
+        carried = carry_scenes(lanes, 8500)
+        print(f"  {level} edges: {len(carried)} histograms whose S_Er carries into its upper bits")
+        for n, bins in enumerate(carried):
+            cases.add(EDGES, bins, channel_of(810 + n), padded=padded)
+        bins = product_scene(lanes, 2)
+        if bins is not None:
+            cases.add(EDGES, bins, channel_of(820), padded=padded)
 
     # pool for grants, resets, backpressure and counters, under the defaults and the alternate set
     candidates = scenes + workload_scenes(count, 60)
@@ -464,6 +572,10 @@ def build(lanes, level):
         if old != new and sum(case["group"] == POOL for case in cases.cases) < 16:
             cases.add(POOL, bins, channel_of(900 + len(cases.cases)), DEFAULTS, ALTERNATE, padded=padded)
     return cases
+
+
+def scene_of(cases, case):
+    return cases.scenes[case["scene"]]
 
 
 def check(cases, level):
@@ -492,6 +604,12 @@ def check(cases, level):
         raise SystemExit("the CFAR_MIN case misses its edge")
     if edge[6].detections != ref.BINS or edge[6].peaks != [(ref.BINS - 1, 0xFFFF)] or edge[7].detections:
         raise SystemExit("the full-scale cases miss their edge")
+    carried = [case for case in cases.cases if case["group"] == EDGES and er_carries(scene_of(cases, case), cases.lanes)]
+    if len(carried) < len(carry_scenes(cases.lanes, 8500)):
+        raise SystemExit("the carry cases miss the upper bits of S_Er")
+    scene = product_scene(cases.lanes, 2)
+    if scene is not None and raised_products(scene, cases.lanes) in (None, edge[-1].beats):
+        raise SystemExit("the product case does not depend on the low product bits")
 
 
 def main():
