@@ -64,4 +64,4 @@ Other targets: `make place` (tile), `make abstract` (tile views for the top),
 
 ## Open items
 
-Misses stand in `signoff/pending` and `tb/pending` with their figures.
+Misses stand in `signoff/pending` with their figures.
