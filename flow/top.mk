@@ -64,11 +64,12 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_3_pdn.odb flow/place_top.tcl flow/lib
 check-floorplan-top: $(TOP_BUILD)/3_3_place.odb $(TILE_AREA_SOURCE)
 	$(TOP_ENV) openroad -python -exit scripts/check_floorplan_top.py $<
 
-early-top: $(TOP_BUILD)/3_3_place.odb
+early-top: $(TOP_BUILD)/3_3_place.odb $(TILE_ABSTRACT)/vbs_tile_TT.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib
 	signoff run signoff/vbs_top.toml --early $<
 
 # the top from its synthesized netlist and its floorplan
-ci-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_3_pdn.odb $(TILE_AREA_SOURCE)
+ci-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_3_pdn.odb $(TILE_AREA_SOURCE) \
+		$(TILE_ABSTRACT)/vbs_tile_TT.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib
 	$(TOP_ENV) openroad -python -exit scripts/check_floorplan_top.py $(TOP_BUILD)/2_3_pdn.odb
 	signoff run signoff/vbs_top.toml --early $(TOP_BUILD)/1_synth.v
 
