@@ -63,15 +63,54 @@ $(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_place_scan.odb flow/place.tcl flow/report
 	$(call run,$(OPENROAD) flow/place.tcl,3_3_place)
 	$(call run,$(OPENROAD) flow/report_place.tcl,3_4_report)
 
-# views of the placed tile for the top
+# clock tree and repair at the slow and fast corners
+cts: $(OUT_DIR)/4_cts.odb
+
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb flow/cts.tcl flow/libs.tcl $(SDC_FILES)
+	$(call run,env CORNERS="SS FF" $(OPENROAD) flow/cts.tcl,4_cts)
+
+# routing on M2 to M5 (pins on M1), filler cells
+route: $(OUT_DIR)/5_3_fill.odb
+
+$(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_cts.odb flow/route_global.tcl flow/libs.tcl $(SDC_FILES)
+	$(call run,env CORNERS="SS FF" $(OPENROAD) flow/route_global.tcl,5_1_grt)
+
+$(OUT_DIR)/5_3_fill.odb: $(OUT_DIR)/5_1_grt.odb flow/route_detail.tcl
+	$(call run,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+
+# final database, netlist, parasitics, GDS and the routed timing at both corners and modes
+final: $(OUT_DIR)/6_final.gds $(foreach m,func shift,$(foreach c,SS FF,$(OUT_DIR)/reports/6_$(m)_$(c).rpt))
+
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_fill.odb flow/final.tcl
+	$(call run,$(OPENROAD) flow/final.tcl,6_final)
+
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb flow/gds.sh
+	$(call run,flow/gds.sh $(OUT_DIR) vbs_tile "",6_gds)
+
+$(OUT_DIR)/reports/6_%.rpt: $(OUT_DIR)/6_final.odb flow/report_final.tcl constraints/vbs_tile_func.sdc constraints/vbs_tile_shift.sdc
+	$(call run,env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		MODE_SDC=constraints/vbs_tile_$(word 1,$(subst _, ,$*)).sdc $(OPENROAD) flow/report_final.tcl,6_report_$*)
+
+# views for the top: from the routed tile with its parasitics (ABSTRACT_STAGE=final, the default),
+# or from the placed tile (ABSTRACT_STAGE=place) for the top's early runs; one corner a session
+ABSTRACT_STAGE ?= final
+ABSTRACT_DB = $(if $(filter place,$(ABSTRACT_STAGE)),$(OUT_DIR)/3_place.odb,$(OUT_DIR)/6_final.odb)
 abstract: $(OUT_DIR)/abstract/vbs_tile.lef $(OUT_DIR)/abstract/vbs_tile_SS.lib \
 	$(OUT_DIR)/abstract/vbs_tile_TT.lib $(OUT_DIR)/abstract/vbs_tile_FF.lib
 
-$(OUT_DIR)/abstract/vbs_tile.lef: $(OUT_DIR)/3_place.odb flow/abstract.tcl
-	$(call run,env VIEW=lef CORNER=SS $(OPENROAD) flow/abstract.tcl,4_abstract_lef)
+# the stage that the views come from, rewritten only when it changes
+$(OUT_DIR)/abstract/.stage: FORCE
+	@mkdir -p $(@D)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(ABSTRACT_STAGE)" ]; then echo $(ABSTRACT_STAGE) > $@; fi
 
-$(OUT_DIR)/abstract/vbs_tile_%.lib: $(OUT_DIR)/3_place.odb flow/abstract.tcl $(SDC_FILES)
-	$(call run,env VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl,4_abstract_$*)
+$(OUT_DIR)/abstract/vbs_tile.lef: $(ABSTRACT_DB) $(OUT_DIR)/abstract/.stage flow/abstract.tcl
+	$(call run,env VIEW=lef CORNER=SS ABSTRACT_DB=$(ABSTRACT_DB) $(OPENROAD) flow/abstract.tcl,4_abstract_lef)
+
+$(OUT_DIR)/abstract/vbs_tile_%.lib: $(ABSTRACT_DB) $(OUT_DIR)/abstract/.stage flow/abstract.tcl $(SDC_FILES)
+	$(call run,env VIEW=lib CORNER=$* ABSTRACT_DB=$(ABSTRACT_DB) $(OPENROAD) flow/abstract.tcl,4_abstract_$*)
+
+.PHONY: FORCE cts route final
+FORCE:
 
 # checks
 check-floorplan: $(OUT_DIR)/3_place.odb
@@ -98,3 +137,4 @@ clean-tile:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/signoff.mk

@@ -3,13 +3,28 @@ set lib_dir $::env(LIB_DIR)
 source $platform/liberty_suppressions.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
-foreach vt {LVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
-        read_liberty $lib
+# CORNERS="SS FF" loads both corners for repair, each under its own name;
+# otherwise the one corner CORNER (the slow one by default) is loaded
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+    foreach c $corners {
+        foreach vt {LVT SLVT} {
+            foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${c}_nldm_*.lib]] {
+                read_liberty -corner $c $lib
+            }
+        }
+    }
+} else {
+    set corners [list $corner]
+    foreach vt {LVT SLVT} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
+            read_liberty $lib
+        }
     }
 }
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # reading the constraints, a name that matches nothing stops the flow
 proc read_constraints {file} {

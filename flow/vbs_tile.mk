@@ -17,3 +17,8 @@ export PLACE_REPAIR_TIMING ?= 1
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# repair margins (ps): hold inside a block reads a few ps worse in flat timing than alone
+export SETUP_MARGIN_PS ?= 10
+export HOLD_MARGIN_PS ?= 10
+export LAYER_ADJUSTMENT ?= 0.25

@@ -33,7 +33,7 @@ step top-function signoff run -j 8 signoff/vbs_top.toml --only lock,design,bench
 step tile-place make ci-tile
 
 # the top from its synthesized netlist and its floorplan
-step top-early make ci-top
+step top-early make ci-top ABSTRACT_STAGE=place
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
