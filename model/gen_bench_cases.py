@@ -276,7 +276,52 @@ def divergence_cases(lanes, seed):
             best = (largest, bins)
     print(f"  largest sum {best[0] / 2 ** 39:.3f} of the saturation limit")
     cases.append(("large sums", best[1], wide))
+    cases.append(("start guess divisor a power of two", exact_divisor_scene(lanes, seed + 4000), DEFAULTS))
     return cases
+
+
+def divisor(bins):
+    floor = ref.floor_step(bins)
+    return floor["m0c"] + floor["m1c"]
+
+
+def inexact_record(bins, lanes):
+    # the record with the reciprocal of 2^14 one exponent low, as a reciprocal without its exact path would give
+    exact = ref.recip
+
+    def recip(a):
+        result = exact(a)
+        return (result[0], result[1] - 1) if a[0] == 1 << 14 else result
+
+    ref.recip = recip
+    try:
+        return ref.process(bins, lanes=lanes).beats
+    finally:
+        ref.recip = exact
+
+
+def exact_divisor_scene(lanes, seed):
+    # a fog whose near bins are lowered by a few percent until M0c + M1c is a power of two, where
+    # the reciprocal's mantissa is exactly 2^14
+    rng = random.Random(seed)
+    for attempt in range(400):
+        bins = ref.scene(seed=seed + attempt, floor=rng.choice([10, 100, 1000]), amplitude=rng.uniform(3000, 40000),
+                         decay=math.exp(rng.uniform(math.log(0.01), math.log(0.3))),
+                         targets=ref.random_targets(seed + attempt, count=3))
+        total = divisor(bins)
+        if total <= 0:
+            continue
+        weight = (total - (1 << (total.bit_length() - 1))) // 256
+        for i in range(ref.NEAR_BINS - 1, -1, -1):
+            lowered = min(weight // (i + 1), bins[i] // 20)
+            bins[i] -= lowered
+            weight -= lowered * (i + 1)
+        result = ref.process(bins, lanes=lanes)
+        if weight or result.cause or ref.norm(divisor(bins), -8)[0] != 1 << 14:
+            continue
+        if inexact_record(bins, lanes) != result.beats:
+            return bins
+    raise SystemExit("no fit found whose start-guess divisor is a power of two")
 
 
 def binding_limits(points):
@@ -519,7 +564,7 @@ def build(lanes, level):
         print(f"  {level} divergence: {name}: cause {record.cause} iteration {record.iteration}")
         if name.startswith("saturation"):
             intended = record.cause == ref.CAUSE_SATURATION and f"iteration {record.iteration}" in name
-        elif name != "large sums":
+        elif name not in ("large sums", "start guess divisor a power of two"):
             intended = (record.cause, min(record.iteration, 1)) == (ref.CAUSE_RANGE, int("iteration" in name))
         else:
             intended = record.cause == 0
@@ -589,6 +634,10 @@ def check(cases, level):
             raise SystemExit(f"no saturation in iteration {iteration}")
     if 37 not in groups_saturated:
         raise SystemExit("no saturation on group 37")
+    exact = [case for case in cases.cases if case["group"] == DIVERGENCE and not case["a"].cause
+             and ref.norm(divisor(scene_of(cases, case)), -8)[0] == 1 << 14]
+    if not exact or inexact_record(scene_of(cases, exact[0]), cases.lanes) == exact[0]["a"].beats:
+        raise SystemExit("no fit whose record depends on the exact reciprocal")
     flags = {case["flags"] for case in cases.cases if case["group"] == PACKETS}
     if flags != {0, ref.FLAG_SHORT, ref.FLAG_LONG} or len(groups) != (6 if level == "tile" else 5):
         raise SystemExit("a case group is missing")

@@ -26,8 +26,8 @@ step model python3 model/test_vbs_ref.py
 step four-state make four-state-tile four-state-top
 
 # benches and mutants at both levels
-step tile-function signoff run -j 8 signoff/vbs_tile.toml --only lock,design,bench,mutants --out $out/signoff-tile
-step top-function signoff run -j 8 signoff/vbs_top.toml --only lock,design,bench,mutants --out $out/signoff-top
+step tile-function signoff run -j 8 signoff/vbs_tile.toml --only lock,design,bench,mutants,coverage --out $out/signoff-tile
+step top-function signoff run -j 8 signoff/vbs_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff-top
 
 # the tile through global placement, its floorplan and early constraint checks
 step tile-place make ci-tile

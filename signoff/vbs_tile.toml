@@ -39,3 +39,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and chain stitching follow synthesis; the ports stand in the RTL with the outputs tied low"
+
+# cause 2, kept as a guard
+[[coverage.exclude]]
+module = "vbs_solver"
+text = ["if (determinant_bad) begin"]
+reason = "S_EE, S_iEE and S_iiEE depend on k alone, and for every k the solver's D is at least a quarter of S_EE S_iiEE (Hallein-VBS specification, Divergence and abort), so no histogram gives a D that is not positive"
+
+# shift of 16 after a product
+[[coverage.exclude]]
+module = "vbs_float_mul"
+text = ["if (product[31] != product[30]) begin", "2'd3: man_next = product[31:16];"]
+reason = "bits 31 and 30 of a product of two normalized mantissas differ only for (-2^15) * (-2^15), and every product of the solver has one operand that is never negative (S_EE, S_iEE, S_iiEE, A or a reciprocal, and in the start guess M0c and kf, which are positive whenever it runs)"
