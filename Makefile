@@ -75,8 +75,11 @@ route: $(OUT_DIR)/5_3_fill.odb
 $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_cts.odb flow/route_global.tcl flow/libs.tcl $(SDC_FILES)
 	$(call run,env CORNERS="SS FF" $(OPENROAD) flow/route_global.tcl,5_1_grt)
 
-$(OUT_DIR)/5_3_fill.odb: $(OUT_DIR)/5_1_grt.odb flow/route_detail.tcl
+$(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb flow/route_detail.tcl
 	$(call run,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+
+$(OUT_DIR)/5_3_fill.odb: $(OUT_DIR)/5_2_route.odb flow/fill.tcl
+	$(call run,$(OPENROAD) flow/fill.tcl,5_3_fill)
 
 # final database, netlist, parasitics, GDS and the routed timing at both corners and modes
 final: $(OUT_DIR)/6_final.gds $(foreach m,func shift,$(foreach c,SS FF,$(OUT_DIR)/reports/6_$(m)_$(c).rpt))

@@ -28,16 +28,17 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+write_db $out/4_0_tree.odb
 
 # clock source of a net: the port reached back through buffers and inverters, or empty
 proc clock_source {net} {
-    for {set depth 0} {$depth < 40} {incr depth} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
         }
         if {$driver eq ""} { return "" }
         set master [[$driver getInst] getMaster]
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
     dict set seen [$net getName] 1
     set driver ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
+        if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
     }
     if {$driver eq ""} continue
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue

@@ -17,6 +17,6 @@ $python "$util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt
     --output "$out/gds/klayout.lyt" --lef-files $lefs --reference-dir "$out"
 klayout -zz -rd design_name="$design" -rd in_def="$out/6_final.def" \
     -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $extra" \
-    -rd seal_file="" -rd out_file="$out/6_final.gds.tmp" -rd tech_file="$out/gds/klayout.lyt" \
+    -rd seal_file="" -rd out_file="$out/6_final.tmp.gds" -rd tech_file="$out/gds/klayout.lyt" \
     -rd layer_map="" -r "$util/def2stream.py"
-mv "$out/6_final.gds.tmp" "$out/6_final.gds"
+mv "$out/6_final.tmp.gds" "$out/6_final.gds"

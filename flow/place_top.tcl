@@ -5,73 +5,32 @@ set out $::env(OUT_DIR)
 # macros at the same corner
 read_liberty $::env(SRAM_LIB)
 read_liberty $::env(TILE_LIB)
-read_db $out/2_3_pdn.odb
+read_db $out/3_2_place_scan.odb
 read_constraints $::env(SDC_FILE)
 
-# every endpoint constrained
-# the raw resets carry only a set_max_delay, which check_setup does not count, so their
-# ports and the first synchronizer stages are the only names that it may list
-sta::redirect_string_begin
-check_setup -verbose
-set unchecked {}
-foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^\s+(\S+)$} $line -> name]
-        && ![regexp {^(core_rst_n|cfg_rst_n|u_\w+_reset_sync\.meta_q_reg/D)$} $name]} {
-        lappend unchecked $name
-    }
-}
-if {[llength $unchecked]} {
-    error "check_setup: untimed [join $unchecked {, }]"
-}
-
 # wire models
-# clock nets are estimated on M5, whose resistance is a third of the platform's clock figure
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# port buffers
-# scan_en is constant in both modes, which would leave its 3,000 loads on the
-# driving cell, so its case analysis is lifted while ports and nets are buffered
-unset_case_analysis [get_ports scan_en]
-buffer_ports
-set_case_analysis 0 [get_ports scan_en]
-
-# global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-
-# port buffers beside their pins, so that repair drives the long wires from the edge
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set pin [$term getBBox]
-    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
-}
 
 # one tie cell beside each constant load, since synthesis shares one across the die
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 1 $tie
     estimate_parasitics -placement
 }
-write_db $out/3_1_place_gp.odb
 
 # electrical repair
+# the tile's Liberty gives its pins no slew limit, so the kit's 320 ps is set on the whole
+# design to have the wires into the tiles (scan links and settings buses) buffered too
 # margins keep the slews within their limits once the cells are legalized
+set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-write_db $out/3_2_repair.odb
 
 # legal placement
 detailed_placement

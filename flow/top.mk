@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_BUILD := build/vbs_top
+TOP_BUILD ?= build/vbs_top
 TOP_LIB_DIR := $(TOP_BUILD)/lib
 TOP_LOG := $(TOP_BUILD)/logs
 TOP_THREADS := 4
@@ -56,9 +56,16 @@ $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/scan_swap.py
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_scan.odb flow/pdn_top.tcl
 	$(call top_run,openroad -no_init -exit flow/pdn_top.tcl,2_3_pdn)
 
-# timing-driven placement, repair and legalisation
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_3_pdn.odb flow/place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
-	$(call top_run,openroad -no_init -exit flow/place_top.tcl,3_place)
+# timing-driven global placement with the port buffers, scan chains by location,
+# then ties, repair and legalisation
+$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_3_pdn.odb flow/global_place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
+	$(call top_run,openroad -no_init -exit flow/global_place_top.tcl,3_1_place_gp)
+
+$(TOP_BUILD)/3_2_place_scan.odb: $(TOP_BUILD)/3_1_place_gp.odb flow/scan_stitch_top.py
+	$(call top_run,openroad -python -exit flow/scan_stitch_top.py $< $@,3_2_place_scan)
+
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_place_scan.odb flow/place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
+	$(call top_run,openroad -no_init -exit flow/place_top.tcl,3_3_place)
 
 # checks
 check-floorplan-top: $(TOP_BUILD)/3_3_place.odb $(TILE_AREA_SOURCE)
@@ -81,3 +88,33 @@ picture-top: runs/vbs_top_place.png
 
 runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 	$(call top_run,IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_top.tcl,picture)
+
+# clock trees, routing and the final database
+TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25
+TOP_TILE_FINAL := $(TILE_ABSTRACT)/vbs_tile_SS.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib $(TILE_ABSTRACT)/vbs_tile.lef
+
+.PHONY: cts-top route-top final-top
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_3_fill.odb
+final-top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_place.odb flow/cts_top.tcl flow/macro_libs.tcl $(TOP_TILE_FINAL)
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/cts_top.tcl,4_cts)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/route_global.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/route_global.tcl,5_1_grt)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/route_detail.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/route_detail.tcl,5_2_route)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/fill.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/fill.tcl,5_3_fill)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb flow/final.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/final.tcl,6_final)
+
+# the tile's GDS goes in whole; the SRAMs have no layout in the kit, so their cells stay empty
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/gds.sh build/vbs_tile/6_final.gds
+	$(call top_run,GDS_ALLOW_EMPTY='fakeram7_64x256' EXTRA_LEFS="$(TILE_ABSTRACT)/vbs_tile.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef" \
+		flow/gds.sh $(TOP_BUILD) vbs_top build/vbs_tile/6_final.gds,6_gds)

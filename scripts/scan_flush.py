@@ -122,40 +122,25 @@ def stimulus(index, cycles):
     return stream, marker
 
 
-def main():
-    parser = argparse.ArgumentParser(description="scan shift simulation of stitched chains in Icarus")
-    parser.add_argument("design", nargs="+", help="netlists (.v) or databases (.odb) of the top and its partitions")
-    parser.add_argument("--top", default="vbs_tile")
-    parser.add_argument("--model", action="append", default=[], help="Verilog model of a macro")
-    parser.add_argument("--out", help="build folder, default build/checks/scan_flush/TOP")
-    parser.add_argument("--timeout", type=float, default=1200)
-    args = parser.parse_args()
-
-    started = time.monotonic()
-    out = Path(args.out).resolve() if args.out else ROOT / f"build/checks/scan_flush/{args.top}"
-    out.mkdir(parents=True, exist_ok=True)
-    env = dict(os.environ, TMPDIR="/tmp")
-
-    # netlists, written from databases
+# netlists, written from databases
+def netlists_of(designs, out, timeout):
     netlists = []
-    for design in map(Path, args.design + args.model):
-        if not design.is_file():
-            fail(f"{design} not found")
-    for design in map(Path, args.design):
+    for design in map(Path, designs):
         if design.suffix == ".odb":
-            netlist = out / f"{design.stem}.v"
+            netlist = out / f"{design.parent.name}_{design.stem}.v"
             netlist.unlink(missing_ok=True)
-            script = out / f"{design.stem}_write.tcl"
+            script = out / f"{netlist.stem}_write.tcl"
             script.write_text(f"read_db {design.resolve()}\nwrite_verilog {netlist}\n")
-            run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], out / f"{design.stem}_write.log",
-                args.timeout)
+            run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], out / f"{netlist.stem}_write.log", timeout)
             if not netlist.is_file():
                 fail(f"openroad wrote no {netlist}")
             design = netlist
         netlists.append(design.resolve())
-    models = [Path(model).resolve() for model in args.model]
+    return netlists
 
-    # kit cells
+
+# kit cell models and the flat connectivity, from Yosys
+def connectivity(netlists, models, top, out, timeout):
     cells = out / "cells.v"
     stubs = out / "stubs.v"
     text = "".join(netlist.read_text() for netlist in netlists)
@@ -165,67 +150,99 @@ def main():
         fail(str(error))
     asap7_cells.write_stubs(pins, stubs)
 
-    # flat connectivity
     flat = out / "flat.json"
     flat.unlink(missing_ok=True)
     script = [f"read_verilog -lib {stubs}"]
     script += [f"read_verilog -sv -lib {model}" for model in models]
     script += [f"read_verilog {netlist}" for netlist in netlists]
-    script += [f"hierarchy -top {args.top}", "flatten", f"write_json {flat}"]
-    run(["yosys", "-q", "-p", "; ".join(script)], out / "yosys.log", args.timeout, env=env)
+    script += [f"hierarchy -top {top}", "flatten", f"write_json {flat}"]
+    run(["yosys", "-q", "-p", "; ".join(script)], out / "yosys.log", timeout, env=dict(os.environ, TMPDIR="/tmp"))
     try:
-        module = json.loads(flat.read_text())["modules"][args.top]
-        netlist = Netlist(module, pins)
-        chain_count = len(netlist.ports["scan_in"]["bits"])
-        if len(netlist.ports["scan_out"]["bits"]) != chain_count:
+        netlist = Netlist(json.loads(flat.read_text())["modules"][top], pins)
+        if len(netlist.ports["scan_in"]["bits"]) != len(netlist.ports["scan_out"]["bits"]):
             fail("scan_in and scan_out differ in width")
     except (OSError, ValueError, KeyError) as error:
         fail(f"unreadable connectivity in {flat}: {error!r}")
+    return netlist, cells
 
-    # chains
+
+# every chain from scan_out back to scan_in, with its flops, inversions and clock
+def trace(netlist):
     chains = []
-    broken = []
-    for index in range(chain_count):
+    clocks = []
+    faults = []
+    broken = 0
+    for index in range(len(netlist.ports["scan_in"]["bits"])):
         try:
-            chains.append(netlist.chain(index))
+            flops, inversions = netlist.chain(index)
         except Broken as error:
-            broken.append(str(error))
+            faults.append(str(error))
             chains.append(([], 0))
-    scan_flops = {name for name, cell in netlist.cells.items() if cell["type"].startswith("SDF")}
-    plain_flops = [name for name, cell in netlist.cells.items() if cell["type"].startswith("DFF")]
+            clocks.append([])
+            broken += 1
+            continue
+        chains.append((flops, inversions))
+        clocks.append(sorted({netlist.clock(flop) for flop in flops}))
+        if len(clocks[-1]) != 1 or clocks[-1][0] not in netlist.ports:
+            faults.append(f"chain {index}: flops on {', '.join(clocks[-1])}")
+        if re.search(r"reset_sync\.meta_q", flops[-1]):
+            faults.append(f"chain {index}: ends on the synchronizer stage {flops[-1]}")
+
     on_chains = {flop for flops, _ in chains for flop in flops}
-    off_chains = [] if broken else sorted(scan_flops - on_chains)
-    for message in broken:
-        print(f"scan_flush: {message}")
-    if off_chains:
-        print(f"scan_flush: {len(off_chains)} scan flops on no chain, first {off_chains[0]}")
+    if len(on_chains) != sum(len(flops) for flops, _ in chains):
+        faults.append("a flop lies on two chains")
+    scan_flops = {name for name, cell in netlist.cells.items() if cell["type"].startswith("SDF")}
+    off_chains = sorted(scan_flops - on_chains)
+    if off_chains and not broken:
+        faults.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
+    plain_flops = sorted(name for name, cell in netlist.cells.items() if cell["type"].startswith("DFF"))
     if plain_flops:
-        print(f"scan_flush: {len(plain_flops)} flops without scan, first {plain_flops[0]}")
-    if broken or off_chains or plain_flops:
-        fail(f"{len(broken)} broken chains")
+        faults.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
+    return chains, clocks, faults
 
-    clocks = [sorted({netlist.clock(flop) for flop in flops}) for flops, _ in chains]
-    ports = sorted({name for names in clocks for name in names if name in netlist.ports})
 
-    # stimulus, one column per chain with chain 0 on the right
+# test mode: the middle flop of a chain, among the flops of the netlist itself, gets its scan input tied low
+def cut(netlist, flops, out):
+    text = netlist.read_text()
+    own = {name.lstrip("\\") for name in re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
+    candidates = [flop for flop in flops if flop in own]
+    if not candidates:
+        fail(f"the chain has no flop of {netlist} to cut")
+    flop = candidates[len(candidates) // 2]
+    header = re.search(r"^\s*SDF\w+\s+\\?" + re.escape(flop) + r"(?=[\s(])", text, re.M)
+    end = text.index(";", header.end())
+    instance, count = re.subn(r"\.SI\s*\(\s*(\\\S+\s*|[^)\s]+\s*)\)", ".SI(1'b0)", text[header.end():end], count=1)
+    if count != 1:
+        fail(f"no scan input found on {flop} in {netlist}")
+    copy = out / netlist.name
+    copy.write_text(text[:header.end()] + instance + text[end:])
+    print(f"scan_flush: {flop}, flop {flops.index(flop) + 1} of {len(flops)} from scan_in, has SI tied low in {copy}")
+    return copy.resolve()
+
+
+# shift the pattern through every chain in Icarus and compare scan_out, allowing for the
+# inversions and each chain's latency
+def shift(ports, chains, clocks, sources, top, out, timeout):
+    chain_count = len(chains)
+    clock_ports = sorted({name for names in clocks for name in names})
     cycles = max(len(flops) for flops, _ in chains) + FLUSH_CYCLES + 16 + 2 * chain_count
     streams = [stimulus(index, cycles) for index in range(chain_count)]
     rows = ["".join(str(streams[index][0][cycle]) for index in reversed(range(chain_count)))
             for cycle in range(cycles)]
     (out / "stimulus.txt").write_text("\n".join(rows) + "\n")
 
-    # testbench
+    # testbench, one stimulus column per chain with chain 0 on the right
     declarations = []
     connections = []
-    for name, port in netlist.ports.items():
+    for name, port in ports.items():
         width = len(port["bits"])
         vector = f"[{width - 1}:0] " if width > 1 else ""
         declarations.append(f"  {'reg' if port['direction'] == 'input' else 'wire'} {vector}{name};")
         connections.append(f"    .{name}({name})")
-    inputs = [name for name, port in netlist.ports.items() if port["direction"] == "input"]
+    inputs = [name for name, port in ports.items() if port["direction"] == "input"]
     quiet = [f"    {name} = 0;" for name in inputs if name not in ("scan_en", "scan_in")]
-    rise = "".join(f" {name} = 1;" for name in ports)
-    fall = "".join(f" {name} = 0;" for name in ports)
+    rise = "".join(f" {name} = 1;" for name in clock_ports)
+    fall = "".join(f" {name} = 0;" for name in clock_ports)
     bench = out / "scan_flush_tb.v"
     bench.write_text(f"""`timescale 1ns/1ps
 module scan_flush_tb;
@@ -233,7 +250,7 @@ module scan_flush_tb;
   reg [{chain_count - 1}:0] pattern [0:{cycles - 1}];
   integer cycle;
 
-  {args.top} dut (
+  {top} dut (
 {(',' + chr(10)).join(connections)}
   );
 
@@ -253,12 +270,11 @@ module scan_flush_tb;
 endmodule
 """)
 
-    # simulation
     image = out / "flush.vvp"
     image.unlink(missing_ok=True)
-    sources = [str(path) for path in [cells, *models, *netlists, bench]]
-    run(["iverilog", "-g2012", "-o", str(image), "-s", "scan_flush_tb"] + sources, out / "compile.log", args.timeout)
-    log = run(["vvp", "-n", str(image)], out / "sim.log", args.timeout)
+    run(["iverilog", "-g2012", "-o", str(image), "-s", "scan_flush_tb"] + [str(path) for path in sources + [bench]],
+        out / "compile.log", timeout)
+    log = run(["vvp", "-n", str(image)], out / "sim.log", timeout)
     outputs = {}
     for line in log.splitlines():
         match = re.fullmatch(r"SCAN (\d+) ([01xz]+)", line)
@@ -267,9 +283,8 @@ endmodule
     if "SCAN END" not in log.splitlines() or sorted(outputs) != list(range(cycles)):
         fail(f"incomplete simulation output, see {out / 'sim.log'}")
 
-    # compare, allowing for the inversions and the chain's latency
     print(f"{'chain':>5} {'flops':>6} {'inverting':>10} {'clock':<12} {'seen':>6} {'errors':>6}")
-    errors = 0
+    errors = []
     for index, (flops, inversions) in enumerate(chains):
         stream, marker = streams[index]
         parity = inversions % 2
@@ -287,13 +302,63 @@ endmodule
         print(f"{index:>5} {len(flops):>6} {inverting:>10} {','.join(clocks[index]):<12} {seen:>6} {len(mismatches):>6}")
         for cycle, expected, actual in mismatches[:3]:
             print(f"      cycle {cycle}: scan_out[{index}] is {actual}, expected {expected}")
-        errors += len(mismatches)
+        errors.append(len(mismatches))
+    return cycles, errors
 
+
+def main():
+    parser = argparse.ArgumentParser(description="scan shift simulation of stitched chains in Icarus")
+    parser.add_argument("design", nargs="+", help="netlists (.v) or databases (.odb), the top first, then its partitions")
+    parser.add_argument("--top", default="vbs_tile")
+    parser.add_argument("--model", action="append", default=[], help="Verilog model of a macro")
+    parser.add_argument("--out", help="build folder, default build/checks/scan_flush/TOP")
+    parser.add_argument("--cut", type=int, metavar="CHAIN",
+                        help="test mode: the check must find a cut in CHAIN, made in a copy of the first netlist")
+    parser.add_argument("--timeout", type=float, default=1200)
+    args = parser.parse_args()
+
+    started = time.monotonic()
+    out = Path(args.out).resolve() if args.out else ROOT / f"build/checks/scan_flush/{args.top}"
+    out.mkdir(parents=True, exist_ok=True)
+    for design in map(Path, args.design + args.model):
+        if not design.is_file():
+            fail(f"{design} not found")
+    netlists = netlists_of(args.design, out, args.timeout)
+    models = [Path(model).resolve() for model in args.model]
+    netlist, cells = connectivity(netlists, models, args.top, out, args.timeout)
+    chains, clocks, faults = trace(netlist)
+
+    # the cut copy is traced again and shifted with the lengths of the intact chains,
+    # and the test passes only if both report the cut chain and nothing else
+    if args.cut is not None:
+        if faults or not 0 <= args.cut < len(chains):
+            fail(f"chain {args.cut} cannot be cut in a netlist with {len(faults)} chain faults and {len(chains)} chains")
+        out = out / "cut"
+        out.mkdir(exist_ok=True)
+        netlists[0] = cut(netlists[0], chains[args.cut][0], out)
+        netlist, cells = connectivity(netlists, models, args.top, out, args.timeout)
+        faults = trace(netlist)[2]
+    elif faults:
+        for fault in faults:
+            print(f"scan_flush: {fault}")
+        fail(f"{len(faults)} chain faults")
+
+    cycles, errors = shift(netlist.ports, chains, clocks, [cells, *models, *netlists], args.top, out, args.timeout)
+    for fault in faults:
+        print(f"scan_flush: {fault}")
     seconds = time.monotonic() - started
-    if errors:
-        fail(f"{errors} wrong bits at scan_out, {seconds:.0f} s")
-    print(f"scan_flush: PASS {chain_count} chains, {len(on_chains)} flops, {cycles} shift cycles, {seconds:.0f} s")
-
+    if args.cut is not None:
+        caught = [fault for fault in faults if fault.startswith(f"chain {args.cut}:")]
+        wrong = [index for index, count in enumerate(errors) if count]
+        if not caught or len(caught) != len(faults) or wrong != [args.cut]:
+            fail(f"the cut in chain {args.cut} was not found alone, {seconds:.0f} s")
+        print(f"scan_flush: PASS the cut in chain {args.cut} fails the trace and gives {errors[args.cut]} wrong bits, "
+              f"{seconds:.0f} s")
+        return
+    if faults or any(errors):
+        fail(f"{len(faults)} chain faults, {sum(errors)} wrong bits at scan_out, {seconds:.0f} s")
+    flops = sum(len(flops) for flops, _ in chains)
+    print(f"scan_flush: PASS {len(chains)} chains, {flops} flops, {cycles} shift cycles, {seconds:.0f} s")
 
 if __name__ == "__main__":
     main()

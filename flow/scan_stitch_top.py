@@ -1,0 +1,171 @@
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+source, target = sys.argv[1:3]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+port_buffer = design.getDb().findMaster("BUFx2_ASAP7_75t_L")
+core = block.getCoreArea()
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def is_buffer(master):
+    return master.getName().startswith(("BUF", "HB"))
+
+
+def clock_root(flop):
+    # back through buffers, inverters and clock gates to the clock port
+    net = flop.findITerm("CLK").getNet()
+    while not net.getBTerms():
+        inst = driver(net).getInst()
+        name = inst.getMaster().getName()
+        if name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif is_buffer(inst.getMaster()) or name.startswith("INV"):
+            net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+        else:
+            sys.exit(f"scan_stitch_top: clock of {flop.getName()} comes from {inst.getName()}")
+    return net.getBTerms()[0].getName()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+released = set()
+
+
+def connect(iterm, net):
+    if iterm.getNet():
+        released.add(iterm.getNet().getName())
+        iterm.disconnect()
+    iterm.connect(net)
+
+
+# chain input: a buffer beside the scan_in pin, as buffer_ports gives the other inputs
+def chain_input(chain):
+    term = block.findBTerm(f"scan_in[{chain}]")
+    net = term.getNet()
+    if net is None:
+        net = odb.dbNet.create(block, term.getName())
+        term.connect(net)
+    buffer = odb.dbInst.create(block, port_buffer, f"scan_input{chain}")
+    buffer.findITerm("A").connect(net)
+    buffered = odb.dbNet.create(block, f"scan_in_buffered{chain}")
+    buffer.findITerm("Y").connect(buffered)
+    pin = term.getBBox()
+    x = min(max(pin.xCenter(), core.xMin()), core.xMax() - port_buffer.getWidth())
+    y = min(max(pin.yCenter(), core.yMin()), core.yMax() - port_buffer.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    return buffered
+
+
+# chain output: the RTL ties scan_out low through a buffer beside the pin, which now takes the chain
+def chain_output(chain, net):
+    term = block.findBTerm(f"scan_out[{chain}]")
+    buffer = driver(term.getNet()).getInst()
+    if not is_buffer(buffer.getMaster()):
+        sys.exit(f"scan_stitch_top: scan_out[{chain}] is driven by {buffer.getName()}, not a buffer")
+    connect(buffer.findITerm("A"), net)
+
+
+# chains 0 to 15: chain k of tiles 2j and 2j+1 forms chain 4j+k
+for pair in range(4):
+    first = block.findInst(f"u_tile_{2 * pair}")
+    second = block.findInst(f"u_tile_{2 * pair + 1}")
+    for k in range(4):
+        chain = 4 * pair + k
+        connect(first.findITerm(f"scan_in[{k}]"), chain_input(chain))
+        link = first.findITerm(f"scan_out[{k}]")
+        if link.getNet() is None:
+            link.connect(odb.dbNet.create(block, f"tile_scan_link{chain}"))
+        connect(second.findITerm(f"scan_in[{k}]"), link.getNet())
+        end = second.findITerm(f"scan_out[{k}]")
+        if end.getNet() is None:
+            end.connect(odb.dbNet.create(block, f"tile_scan_end{chain}"))
+        chain_output(chain, end.getNet())
+        print(f"scan_stitch_top: chain {chain}: {first.getName()} and {second.getName()} chain {k}")
+
+
+# flops whose D the net reaches, through the buffers that placement kept
+def data_loads(net):
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster()
+        if iterm.getMTerm().getName() == "D" and master.getName().startswith("SDF"):
+            yield iterm.getInst()
+        elif iterm.isInputSignal() and is_buffer(master):
+            yield from data_loads(iterm.getInst().findITerm("Y").getNet())
+
+
+# a synchronizer's first stage is followed directly by its second, so that no chain ends on it
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+follower = {}
+for flop in flops:
+    if re.search(r"_reset_sync\.meta_q", flop.getName()):
+        seconds = list(data_loads(flop.findITerm("QN").getNet()))
+        if len(seconds) != 1:
+            sys.exit(f"scan_stitch_top: synchronizer stage {flop.getName()} feeds {len(seconds)} flops")
+        follower[flop.getName()] = seconds[0]
+followers = {inst.getName() for inst in follower.values()}
+units = {"core_clk": [], "cfg_clk": []}
+for flop in flops:
+    if flop.getName() not in followers:
+        clock = clock_root(flop)
+        if clock not in units:
+            sys.exit(f"scan_stitch_top: {flop.getName()} runs on {clock}")
+        units[clock].append([flop] + ([follower[flop.getName()]] if flop.getName() in follower else []))
+
+
+# each chain up the west half of its flops and back down the east half, so both ends lie south
+def stitch(chain, members):
+    middle = sorted(centre(unit[0])[0] for unit in members)[len(members) // 2]
+    west = sorted((unit for unit in members if centre(unit[0])[0] < middle), key=lambda unit: centre(unit[0])[1])
+    east = sorted((unit for unit in members if centre(unit[0])[0] >= middle), key=lambda unit: -centre(unit[0])[1])
+    previous = chain_input(chain)
+    order = [flop for unit in west + east for flop in unit]
+    for flop in order:
+        shift_in = flop.findITerm("SI")
+        shift_in.disconnect()
+        shift_in.connect(previous)
+        previous = flop.findITerm("QN").getNet()
+    chain_output(chain, previous)
+    print(f"scan_stitch_top: chain {chain} on {clock_root(order[0])}: {len(order)} flops")
+
+
+# chains 16 to 18: the core_clk flops in three stripes of equal count, west to east
+core_units = sorted(units["core_clk"], key=lambda unit: centre(unit[0]))
+for stripe in range(3):
+    stitch(16 + stripe, core_units[len(core_units) * stripe // 3: len(core_units) * (stripe + 1) // 3])
+
+# chain 19: the cfg_clk flops
+stitch(19, units["cfg_clk"])
+
+# the tie and buffers that held the chain ends low, once nothing else loads them
+removed = 0
+while released:
+    net = block.findNet(released.pop())
+    if net is None or net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+        continue
+    source_pin = driver(net)
+    odb.dbNet.destroy(net)
+    if source_pin is None:
+        continue
+    inst = source_pin.getInst()
+    if not (is_buffer(inst.getMaster()) or inst.getMaster().getName().startswith("TIE")):
+        continue
+    released.update(iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet())
+    odb.dbInst.destroy(inst)
+    removed += 1
+print(f"scan_stitch_top: {removed} idle tie and buffer cells removed")
+design.writeDb(target)
