@@ -12,14 +12,18 @@ set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $barred_cells
 set_dont_use *_ASAP7_75t_SL
 
-# the tree builder would put the SRAMs on the tiles' macro tree and clock them
-# about 150 ps early, so their clock pins are taken off before the tree is built
+# the tree builder would put the SRAMs and tiles on one macro tree and balance the top's
+# gated branches to the tiles' insertion delay, so the SRAM and tile clock pins are taken
+# off before the register tree is built; the tiles get a branch of their own after it
 set block [ord::get_db_block]
-set sram_pins {}
+set tile_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-        set iterm [$inst findITerm clk]
-        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram7_64x256"} {
+        [$inst findITerm clk] disconnect
+    } elseif {$master eq "vbs_tile"} {
+        set iterm [$inst findITerm core_clk]
+        lappend tile_pins $iterm
         $iterm disconnect
     }
 }
@@ -28,93 +32,47 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# tile branch: an H-tree of buffers over the eight tile pins, one buffer for each column,
+# one for each pair of columns and a root in the middle, since the tree builder stops
+# on this net's long wires (CTS-0065)
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $net
+}
+set pins {}
+foreach iterm $tile_pins {
+    lassign [centre [$iterm getBBox]] x y
+    lappend pins [list $x $y $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+set middle_y 0
+foreach pin $pins { set middle_y [expr {$middle_y + [lindex $pin 1] / 8.0}] }
+set columns {}
+foreach {a b} $pins {
+    lappend columns [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [list [lindex $a 2] [lindex $b 2]]]
+}
+set left_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2.0}]
+set right_x [expr {([lindex $columns 2 0] + [lindex $columns 3 0]) / 2.0}]
+set root_net [clock_buffer clkbuf_tiles_root [expr {($left_x + $right_x) / 2.0}] $middle_y \
+    [[$block findBTerm core_clk] getNet]]
+set half_nets [list [clock_buffer clkbuf_tiles_left $left_x $middle_y $root_net] \
+    [clock_buffer clkbuf_tiles_right $right_x $middle_y $root_net]]
+foreach column $columns index {0 1 2 3} {
+    set net [clock_buffer clkbuf_tiles_column_$index [lindex $column 0] $middle_y [lindex $half_nets [expr {$index / 2}]]]
+    foreach iterm [lindex $column 1] {
+        $iterm connect $net
+    }
+}
+global_connect
 write_db $out/4_0_tree.odb
-
-# clock source of a net: the port reached back through buffers and inverters, or empty
-proc clock_source {net} {
-    for {set depth 0} {$depth < 1000} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getInst] getMaster]
-        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return "" }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
-}
-
-# each SRAM clock pin joins the nearest leaf of the core_clk register tree
-set leaves {}
-set seen [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[clock_source $net] ne "core_clk"} continue
-    lappend leaves [list $net [$driver getInst]]
-}
-if {![llength $leaves]} {
-    error "no leaf of the core_clk register tree found"
-}
-foreach entry $sram_pins {
-    lassign $entry iterm old_net
-    set pin [$iterm getBBox]
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf net inst
-        set box [$inst getBBox]
-        set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-    puts [format "sram clock %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-detailed_placement
-
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-write_db $out/4_1_cts.odb
-
-# setup in the functional mode
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $barred_cells
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
-
-# hold with scan_en free, so that the shift paths between tiles are repaired too
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use *_ASAP7_75t_SL
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $out/4_cts.odb

@@ -99,8 +99,14 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_3_fill.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_place.odb flow/cts_top.tcl flow/macro_libs.tcl $(TOP_TILE_FINAL)
-	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/cts_top.tcl,4_cts)
+$(TOP_BUILD)/4_0_tree.odb: $(TOP_BUILD)/3_3_place.odb flow/cts_top.tcl flow/macro_libs.tcl $(TOP_TILE_FINAL)
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/cts_top.tcl,4_0_tree)
+
+$(TOP_BUILD)/4_1_align.odb: $(TOP_BUILD)/4_0_tree.odb flow/cts_top_align.tcl
+	$(call top_run,$(TOP_ENV) openroad -no_init -exit flow/cts_top_align.tcl,4_1_align)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_align.odb flow/cts_top_repair.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/cts_top_repair.tcl,4_cts)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/route_global.tcl flow/macro_libs.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/route_global.tcl,5_1_grt)

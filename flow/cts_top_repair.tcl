@@ -1,0 +1,38 @@
+# setup and hold repair against the built and aligned trees, at SS and FF
+source [file join [file dirname [info script]] libs.tcl]
+source [file join [file dirname [info script]] macro_libs.tcl]
+set out $::env(OUT_DIR)
+read_db $out/4_1_align.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $barred_cells
+set_dont_use *_ASAP7_75t_SL
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup in the functional mode
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred_cells
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
+
+# hold with scan_en free, so that the shift paths between tiles are repaired too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use *_ASAP7_75t_SL
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $out/4_cts.odb
