@@ -18,9 +18,21 @@ set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
+# a top whose overflow stays in single tracks at the keep-out's corners is passed on
+# to the detailed router, which has the whole track grid
+set congestion_args {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+    set congestion_args -allow_congestion
+}
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion_args \
+    -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -33,7 +45,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $barred_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
 if {[info exists ::env(SRAM_LIB)]} {
@@ -47,7 +59,7 @@ if {[info exists ::env(SRAM_LIB)]} {
 set_dont_use *_ASAP7_75t_SL
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

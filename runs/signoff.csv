@@ -1,0 +1,14 @@
+name,figure,value
+vbs_tile,bench_cycles_per_histogram,1398
+vbs_tile,cell_area_um2,6580.33
+vbs_tile,core_area_um2,10918.2
+vbs_tile,die_area_um2,11145
+vbs_tile,excepted_endpoints,0
+vbs_tile,exceptions,2
+vbs_tile,hold_slack_ns,0.006125
+vbs_tile,period_ns,0.943
+vbs_tile,power_mw,17.6461
+vbs_tile,setup_slack_ns,0.028049
+vbs_tile,synth_cells,41999
+vbs_tile,timed_endpoints,27050
+vbs_tile,wire_length_um,178794
