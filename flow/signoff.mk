@@ -11,3 +11,26 @@ signoff-tile: final abstract
 
 signoff-top: final-top signoff-tile
 	signoff run signoff/vbs_top.toml -j $(SIGNOFF_JOBS) --record
+
+# the project's own checks on the routed levels
+CLOCK_REPORT = $(OPENROAD) scripts/clock_report.tcl
+CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 SRAM_LIB=$(SRAM_LIB) TILE_LIB=build/vbs_tile/abstract/vbs_tile_SS.lib
+
+.PHONY: clock-report clock-report-fault
+
+clock-report:
+	mkdir -p build/checks/clock
+	for corner in SS FF; do \
+	  $(CLOCK_ENV) LIB_DIR=build/vbs_tile/lib LEVEL=tile CORNER=$$corner DB=build/vbs_tile/6_final.odb \
+	    SPEF=build/vbs_tile/6_final.spef SDC=constraints/vbs_tile_func.sdc REPORT=build/checks/clock/tile_$$corner.rpt \
+	    $(CLOCK_REPORT) || exit 1; \
+	  $(CLOCK_ENV) LIB_DIR=build/vbs_top/lib LEVEL=top CORNER=$$corner DB=build/vbs_top/6_final.odb \
+	    SPEF=build/vbs_top/6_final.spef SDC=constraints/vbs_top_func.sdc REPORT=build/checks/clock/top_$$corner.rpt \
+	    $(CLOCK_REPORT) || exit 1; \
+	done
+
+# the top's tree before its registers are aligned to the tiles must fail
+clock-report-fault:
+	mkdir -p build/checks/clock
+	! $(CLOCK_ENV) LIB_DIR=build/vbs_top/lib LEVEL=top CORNER=SS DB=build/vbs_top/4_0_tree.odb SPEF= \
+	    SDC=constraints/vbs_top_func.sdc REPORT=build/checks/clock/top_unaligned.rpt $(CLOCK_REPORT)

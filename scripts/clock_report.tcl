@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. flow libs.tcl]
 if {$::env(LEVEL) eq "top"} {
     source [file join [file dirname [info script]] .. flow macro_libs.tcl]
 }
-foreach name {DB SPEF SDC} {
+foreach name {DB SDC} {
     if {![file exists $::env($name)]} {
         error "clock_report: $name $::env($name) is missing"
     }
@@ -18,7 +18,16 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+# a database before routing is judged on placement estimates (SPEF empty)
+if {$::env(SPEF) eq ""} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} elseif {[file exists $::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    error "clock_report: SPEF $::env(SPEF) is missing"
+}
 
 set match_limit [expr {[info exists ::env(LATENCY_MATCH_PS)] ? $::env(LATENCY_MATCH_PS) : 30.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 100.0}]
@@ -26,8 +35,8 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS)
 # clock tree path of the tile view, from its Liberty text
 proc tree_path {lib kind} {
     set text [read [open $lib]]
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
-            $text -> value]} {
+    set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
         error "clock_report: no $kind clock tree path in $lib"
     }
     return $value
