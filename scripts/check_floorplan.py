@@ -21,14 +21,6 @@ TARGETS = {
     },
 }
 
-database = sys.argv[1]
-tech = Tech()
-design = Design(tech)
-design.readDb(database)
-block = design.getBlock()
-targets = TARGETS[block.getName()]
-
-
 def um(value):
     return value / block.getDbUnitsPerMicron()
 
@@ -263,13 +255,25 @@ def check_scan():
     return not faults, f"{len(flops)} scan flops on scan_en, chains of {lengths}" if not faults else "; ".join(faults)
 
 
-failed = 0
-for name in targets["checks"]:
-    try:
-        ok, detail = globals()[f"check_{name}"]()
-    except Exception as error:
-        ok, detail = False, f"could not run: {error!r}"
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-    failed += not ok
-print(f"check_floorplan: {block.getName()} {'passes' if not failed else f'fails {failed} checks'}")
-sys.exit(1 if failed else 0)
+def main():
+    global design, block, targets
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(sys.argv[1])
+    block = design.getBlock()
+    targets = TARGETS[block.getName()]
+
+    failed = 0
+    for name in targets["checks"]:
+        try:
+            ok, detail = globals()[f"check_{name}"]()
+        except Exception as error:
+            ok, detail = False, f"could not run: {error!r}"
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        failed += not ok
+    print(f"check_floorplan: {block.getName()} {'passes' if not failed else f'fails {failed} checks'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

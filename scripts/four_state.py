@@ -21,10 +21,34 @@ def fail(message):
     sys.exit(1)
 
 
+# each edit names the netlist (tile or top), a regular expression, its replacement
+# and the exact number of matches, so that an edit which no longer applies stops the run
+def edit_netlists(netlists, case, out):
+    try:
+        edits = json.loads(case.read_text())["edits"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"case file {case}: {error}")
+    edited = dict(netlists)
+    for edit in edits:
+        level = edit.get("netlist")
+        if level not in edited:
+            fail(f"case file {case}: no {level} netlist in this run")
+        text, count = re.subn(edit["pattern"], edit["replacement"], edited[level].read_text())
+        if count != edit["count"]:
+            fail(f"case file {case}: {edit['pattern']!r} matches {count} times in the {level} netlist, "
+                 f"not {edit['count']}")
+        target = out / f"{level}_edited.v"
+        target.write_text(text)
+        edited[level] = target
+    return edited
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check in Icarus")
     parser.add_argument("level", choices=["tile", "top"])
-    parser.add_argument("--netlist", help="synthesized netlist of the tile in place of its RTL")
+    parser.add_argument("--netlist", help="netlist of the level in place of its RTL")
+    parser.add_argument("--tile-netlist", help="tile netlist linked under the top's netlist")
+    parser.add_argument("--edit", help="case file of netlist edits, applied to copies in the build folder")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
     parser.add_argument("--out", help="build folder, default build/checks/four_state/LEVEL_SOURCE")
@@ -33,25 +57,37 @@ def main():
 
     design = json.loads((ROOT / f"designs/vbs_{args.level}.json").read_text())
     bench = ROOT / f"tb/four_state/vbs_{args.level}_four_state_tb.sv"
-    source = "netlist" if args.netlist else "rtl"
+    source = ("netlist_edited" if args.edit else "netlist") if args.netlist else "rtl"
     out = Path(args.out).resolve() if args.out else ROOT / f"build/checks/four_state/{args.level}_{source}"
     out.mkdir(parents=True, exist_ok=True)
 
     # sources
     replacements = dict(item.split("=", 1) for item in args.replace)
     if args.netlist:
-        if args.level != "tile":
-            fail("a netlist is taken for the tile only")
-        netlist = Path(args.netlist)
-        if not netlist.is_file():
-            fail(f"{netlist} not found")
+        netlists = {args.level: Path(args.netlist)}
+        if args.level == "top":
+            if not args.tile_netlist:
+                fail("the top's netlist needs the tile netlist (--tile-netlist)")
+            netlists["tile"] = Path(args.tile_netlist)
+        for netlist in netlists.values():
+            if not netlist.is_file():
+                fail(f"{netlist} not found")
+        if args.edit:
+            netlists = edit_netlists(netlists, Path(args.edit), out)
+        text = "".join(netlist.read_text() for netlist in netlists.values())
         cells = out / "cells.v"
         try:
-            asap7_cells.write_models(asap7_cells.flavours(netlist.read_text()), cells)
+            asap7_cells.write_models(asap7_cells.flavours(text), cells)
         except RuntimeError as error:
             fail(str(error))
-        files = [ROOT / "rtl/vbs_pkg.sv", netlist, cells]
+        files = list(netlists.values()) + [cells]
+        if args.level == "tile":
+            files.insert(0, ROOT / "rtl/vbs_pkg.sv")
+        else:
+            files.append(ROOT / "tb/models/fakeram7_64x256.sv")
     else:
+        if args.tile_netlist or args.edit:
+            fail("--tile-netlist and --edit go with --netlist")
         files = [ROOT / replacements.pop(name, name) for name in design["files"]]
         files.append(ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv")
         if "fakeram7_64x256" in design["macros"]:
@@ -94,9 +130,19 @@ def main():
         if line.startswith("FOUR_STATE X"):
             print(line)
     summary = next((line for line in lines if line.startswith("FOUR_STATE samples")), None)
-    if run.returncode != 0 or summary is None or not lines or lines[-1] != "FOUR_STATE PASS":
-        fail(f"{args.level} {source}: no clean pass (exit {run.returncode}), see {out / 'sim.log'}")
-    print(f"four_state: PASS {args.level} {source}, {summary.split(maxsplit=1)[1]}, {seconds:.1f} s")
+    passed = run.returncode == 0 and summary is not None and lines and lines[-1] == "FOUR_STATE PASS"
+    figure = summary.split(maxsplit=1)[1] if summary else "no summary"
+
+    # an edited netlist is a test of the check: it must end on unknown outputs, not on a crash
+    if args.edit:
+        unknown = re.fullmatch(r"FOUR_STATE samples (\d+) unknown (\d+)", summary or "")
+        seen = run.returncode == 0 and not passed and unknown is not None and int(unknown.group(2)) > 0
+        print(f"four_state: {'FAIL' if not passed else 'PASS'} {args.level} {source}, {figure}, {seconds:.1f} s")
+        print(f"four_state: edit {args.edit} {'seen' if seen else 'missed'}")
+        sys.exit(0 if seen else 1)
+    if not passed:
+        fail(f"{args.level} {source}: no clean pass ({figure}, exit {run.returncode}), see {out / 'sim.log'}")
+    print(f"four_state: PASS {args.level} {source}, {figure}, {seconds:.1f} s")
 
 
 if __name__ == "__main__":
