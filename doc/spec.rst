@@ -15,6 +15,11 @@ Ports, registers and the result record are defined in the interface
 specification (Hallein-VBS interface specification). The reference model in
 ``model/`` implements every rule of this document bit for bit.
 
+The RTL is frozen at commit ee9455a, where coverage first met 90% of lines
+and branches at both levels; the RTL itself last changed in 1a093aa. A later
+RTL change names its reason (a report, a review finding or a failing test)
+in its commit message.
+
 Parameters
 ----------
 

@@ -52,7 +52,9 @@ if {[info exists ::env(SRAM_LIB)]} {
     # at the top the functional constraints hold scan_en, which hold repair lifts
     unset_case_analysis [get_ports scan_en]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+}
 if {[info exists ::env(SRAM_LIB)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -65,6 +67,11 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
+# an incremental route that ends with congestion keeps no routes, so such a block is routed again
+if {[llength $congestion_args]} {
+    global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion_args \
+        -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
