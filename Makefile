@@ -140,4 +140,5 @@ clean-tile:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/flat.mk
 -include flow/signoff.mk

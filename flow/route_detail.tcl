@@ -9,6 +9,9 @@ set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 set route_args [list -output_drc $reports/5_2_route_drc.rpt -or_seed 42 -verbose 1 -drc_report_iter_step 5]
+if {[info exists ::env(DETAILED_ROUTE_END_ITER)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)
+}
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

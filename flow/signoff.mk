@@ -4,13 +4,22 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 
+# a failing level is noted and the rest still runs; the target fails at the end
 signoff: signoff-tile signoff-top own-checks
+	@if [ -e build/signoff/failed ]; then cat build/signoff/failed; exit 1; fi
 
 signoff-tile: final abstract
-	signoff run signoff/vbs_tile.toml -j $(SIGNOFF_JOBS) --record
+	mkdir -p build/signoff && rm -f build/signoff/failed
+	signoff run signoff/vbs_tile.toml -j $(SIGNOFF_JOBS) --record || echo "vbs_tile: signoff run failed" >> build/signoff/failed
 
 signoff-top: final-top signoff-tile
-	signoff run signoff/vbs_top.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/vbs_top.toml -j $(SIGNOFF_JOBS) --record || echo "vbs_top: signoff run failed" >> build/signoff/failed
+
+OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-timing
+
+own-checks: final-top
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo "$$check failed" >> build/signoff/failed; done
 
 # the project's own checks on the routed levels
 CLOCK_REPORT = $(OPENROAD) scripts/clock_report.tcl

@@ -94,7 +94,8 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 # hold is repaired at the tree stage only, since repair on the top's global routes ran over
 # 25 minutes for 1,254 endpoints
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
-	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=10 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=0
+	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=10 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=0 \
+	DETAILED_ROUTE_END_ITER=10
 TOP_TILE_FINAL := $(TILE_ABSTRACT)/vbs_tile_SS.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib $(TILE_ABSTRACT)/vbs_tile.lef
 
 .PHONY: cts-top route-top final-top

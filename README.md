@@ -8,27 +8,35 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 1.06 GHz as eight hardened `vbs_tile` partitions and a `vbs_top` with sixteen
 64x256 SRAMs.
 
-![placed vbs_top](runs/vbs_top_place.png)
+![routed vbs_tile](runs/vbs_tile_route.png)
 
-The design is **not signed off**. Both levels are placed at full size. Clock
-tree, routing, GDS and a whole `signoff run` are not done yet.
+The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
+`signoff run` is OPEN with one open item, the control-logic mutant score.
+`vbs_top` is placed, clocked and routed on the tile's routed views; its
+whole `signoff run` and the open items are listed in `signoff/pending` and
+in the run records of `runs/`.
+
+The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff --only bench`, build/me runs at 3bf7822 |
+| tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff run` of each level, 5198772 |
 | block cycles per histogram | at most 230 | 183 | top bench `workload`, 3bf7822 |
-| tile setup WNS after placement, SS, 5% OCV, 28 ps | at least -47 ps | +38.9 ps | `tile_place_106`, 599dfa5 |
-| top setup WNS after placement, SS, 5% OCV, 28 ps | at least -47 ps | +2.6 ps (estimate: tile abstract without clock tree, SRAM typical view) | `top_place_106_r`, 6e4ce88 |
-| tile cells (synthesis) | at most 56,000 | 41,999 | `tile_place_106` |
-| tile utilization | 58% | 57.0% | `tile_place_106` |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 51.7% (open) | `top_place_106_r` |
-| SLVT share | at most 35% | 0% in the tile | `tile_place_106` |
-| hold, routing, IR drop, DRC, LVS | every one | not run | |
+| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +28.0 ps (func), +2,235 ps (shift) | `tile_route_1`, f332702 |
+| tile hold slack, routed, SS and FF | at least 0 | +6.1 ps (FF), +14.0 ps (SS) | `tile_route_1`, f332702 |
+| tile cells (synthesis) | at most 56,000 | 41,999 | `tile_route_1` |
+| tile utilization | 58% | 60.7% (cells and taps over the core) | `tile_route_1` |
+| tile static IR drop | at most 1% | 0.38% (2.7 mV) | `tile_route_1` |
+| tile power (workload run, TT) | none | 17.6 mW | `tile_route_1` |
+| tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_1` |
+| tile clock skew at the registers | none | 25 ps (signoff), 28 ps late arrival at SS (own report) | `tile_route_1` |
+| SLVT share | at most 35% | 0.1% in the tile | `check-final-tile`, 93b527b |
+| line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
-Figures come from the runs recorded in `runs/`. Each run's record names its
-reports.
+Figures come from the runs recorded in `runs/`, whose records name their
+reports. `runs/signoff.csv` holds the figures of the last whole runs.
 
 ## Layout of the repository
 
@@ -53,14 +61,23 @@ and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. It runs the reference model's checks, the
-four-state reset check, `signoff run --only lock,design,bench,mutants` at both
-levels, the tile through global placement with its floorplan check and
+four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the tile through global placement with its floorplan check and
 `signoff run --early`, and the top's synthesis, floorplan check and
-`signoff run --early` on its netlist. It closes with a line of counts.
+`signoff run --early` on its netlist, the top reading the placed tile's views.
+It closes with a line of counts.
 
-Other targets: `make place` (tile), `make abstract` (tile views for the top),
-`make place-top`, `make checks` (four-state and scan flush checks),
-`make picture picture-top`.
+`make signoff` rebuilds both levels from a clean checkout: the tile to GDS and
+its views (one corner a session, from the routed database and its SPEF), the
+top on those views to GDS, a whole `signoff run` of each level with
+`--record`, and the project's own checks (`own-checks`: clock report, scan
+flush and four-state on the final netlists, utilization, channels, SLVT share,
+port registers and flat timing). It takes several hours.
+
+Other targets: `make place cts route final abstract` (tile stages),
+`make place-top cts-top route-top final-top`, `make checks`,
+`make scan-flush-faults check-final-faults four-state-final-faults
+clock-report-fault` (each own check on a bad input), `make picture picture-top`.
 
 ## Open items
 
