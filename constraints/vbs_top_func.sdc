@@ -76,9 +76,12 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[19]}]
 # with scan_en held low every scan flop of a tile selects D (SDFHx1: QN = !(SE ? SI : D)),
 # so a tile's scan_in is never sampled and its scan_out reaches only the next tile's
 # scan_in or a scan_out port, which carries data in the shift mode alone; hold stays
-# checked, since the same wires shift in the shift mode
-set_false_path -setup -to [get_pins u_tile_*/scan_in*]
-set_false_path -setup -through [get_pins u_tile_*/scan_out*]
+# checked, since the same wires shift in the shift mode; the synthesized netlist has
+# no chains yet (scan_in unread), so the exceptions follow the stitching
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
+  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+  set_false_path -setup -through [get_pins u_tile_*/scan_out*]
+}
 
 # resets
 # core_rst_n and cfg_rst_n are asserted asynchronously and reach only the first

@@ -39,6 +39,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and chain stitching follow synthesis; the ports stand in the RTL with the outputs tied low"
 
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite transfer ends with an OKAY response, unmapped and read-only addresses included (interface specification, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored (interface specification, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable field reaches above bit 19 (A_MAX is the widest, 20 bits), so the upper write data and the strobe of byte 3 have no register behind them"
 # cause 2, kept as a guard
 [[coverage.exclude]]
 module = "vbs_solver"
