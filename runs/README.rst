@@ -5,7 +5,8 @@ Each run that decided something has a record in this folder. Slack is the
 worst setup or hold slack at the SS corner with the functional constraints
 of the flow, 5% derates and 28 ps (setup) or 8 ps (hold) of uncertainty.
 Before the clock tree is built the clocks are ideal, so hold figures there
-show only the data paths. Area is the area of every standard cell,
+show only the data paths, and routed runs give their worst hold slack at FF.
+Area is the area of every standard cell,
 taps included, and its share of the core.
 
 =================== ======================== ======== ======== ========= ========== ===== =====================
@@ -16,15 +17,26 @@ tile_place_112      placement                +14.7    0        +10.1     0 tiles
 tile_place_106      placement                +38.9    0        +10.2     0 tiles    n/a   6,224 um2, 57.0%
 top_place_90        placement                -24.9    -201.3   n/a       n/a        n/a   90 um tile abstract
 top_place_106_r     placement                +2.6     0        n/a       n/a        n/a   149,857 um2 core, 51.7%
+tile_route_1        sign-off (OPEN)          +28.0    0        +6.1      0 edges    0     6,580 um2, 60.7%
+top_route_1         sign-off (FAIL)          -74.9    -155.3   -76.3     215 edges  113   149,857 um2 core, 54.2%
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
+
+* ``tile_route.rst``: the tile's clock tree, routing and whole sign-off run,
+  with the three stage faults met on the way.
+* ``top_route.rst``: the top's clock trees (three attempts), routing, its
+  whole sign-off run and the project's own checks on it.
 
 * ``top_first_placement.rst``: the top's outline, macro placement and
   placements, with the faults of the first one and their fixes.
 * ``tile_first_placement.rst``: the first synthesis and placements of
   ``vbs_tile`` (all three rows above), with the cell counts that size the
   tile and the derivation of its outline.
+
+``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed GDS of
+``tile_route_1`` (M2 to M5) and ``top_route_1`` (M4 to M7, with the keep-out
+as the black square in the band).
 
 ``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``, with
 the pins on the south edge and the M5 supply straps in dark blue. The cells

@@ -11,10 +11,16 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 ![routed vbs_tile](runs/vbs_tile_route.png)
 
 The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
-`signoff run` is OPEN with one open item, the control-logic mutant score.
-`vbs_top` is placed, clocked and routed on the tile's routed views; its
-whole `signoff run` and the open items are listed in `signoff/pending` and
-in the run records of `runs/`.
+`signoff run` is OPEN with one open item, the control-logic mutant score
+(run `tile_route_1`). `vbs_top` is placed, clocked and routed to GDS on the
+tile's routed views, and its first whole `signoff run` fails (run
+`top_route_1`): hold at FF on the SRAM write data (-76.3 ps, not yet repaired
+after global routing), setup at the stream input (-74.9 ps), slew, port skew,
+IR drop (2.55% against 2%), and 113 routing markers where the top's M5 band
+straps end against the south tiles' pins. Every miss stands in
+`signoff/pending` with its figure, and `runs/top_route.rst` gives the causes.
+
+![routed vbs_top](runs/vbs_top_route.png)
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa).
 
@@ -33,6 +39,10 @@ The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa).
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_1` |
 | tile clock skew at the registers | none | 25 ps (signoff), 28 ps late arrival at SS (own report) | `tile_route_1` |
 | SLVT share | at most 35% | 0.1% in the tile | `check-final-tile`, 93b527b |
+| top setup and hold, routed | at least 0 | -74.9 ps (SS setup), -76.3 ps (FF hold) | `top_route_1`, 37d1452 |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_1` |
+| top static IR drop | at most 2% | 2.55% (VDD), 2.11% (VSS) | `top_route_1` |
+| top routing, LVS | clean | 94 markers and 19 shorts, one LVS short, all at the south tiles' pin edge | `top_route_1` |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
