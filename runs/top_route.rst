@@ -97,7 +97,9 @@ Sign-off
 The whole ``signoff run`` of the top (run ``top_route_1``) read the routed
 tile's views and the tile's own run. Passed: lock, size, placement,
 crossings, design, parasitics, grid, corners, constrained, exceptions,
-bench (15 items), sdc, macros, gatesim (22 items), coverage, power, mutants.
+bench (15 items), sdc, macros, gatesim (22 items), coverage, power
+(235.8 mW in the workload run), mutants and goals. The verdict is FAIL;
+``levels`` is open because the tile's run is OPEN.
 Failed, each listed in ``signoff/pending`` with its figure:
 
 ============ ===============================================================
@@ -113,6 +115,7 @@ clocks       port skew 128 ps against 47 ps, one clock net at 373 ps of
 equiv, rtl   32 tile ``scan_in`` pins differ (stitched after synthesis)
 ir           2.55% on VDD and 2.11% on VSS at ``u_tile_3``, against 2%
 lvs          one short of VDD to three signal nets at the tile edge
+drc          14 markers on M5 (M5.AUX.3, M5.S.2) at the tile edge
 routing      94 rule violations and 19 shorts at the tile edge
 ============ ===============================================================
 

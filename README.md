@@ -42,7 +42,8 @@ The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa).
 | top setup and hold, routed | at least 0 | -74.9 ps (SS setup), -76.3 ps (FF hold) | `top_route_1`, 37d1452 |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_1` |
 | top static IR drop | at most 2% | 2.55% (VDD), 2.11% (VSS) | `top_route_1` |
-| top routing, LVS | clean | 94 markers and 19 shorts, one LVS short, all at the south tiles' pin edge | `top_route_1` |
+| top routing, DRC, LVS | clean | 94 router markers and 19 shorts, 14 DRC markers on M5, one LVS short, all at the south tiles' pin edge | `top_route_1` |
+| block power (workload run, TT) | none | 235.8 mW | `top_route_1` |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
