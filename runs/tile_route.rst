@@ -1,5 +1,5 @@
 Clock tree, routing and sign-off of vbs_tile
-===========================================
+============================================
 
 The placed tile of ``tile_place_106`` was taken through its clock tree,
 global and detailed routing, filling, extraction and GDS, and then through

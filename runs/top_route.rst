@@ -129,6 +129,28 @@ The project's own checks on the routed top:
   the SRAMs -15.3 ps. The alignment was computed on placement estimates, and
   the routed tile branch came out faster than estimated.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads both routed netlists in ``sta`` with the
+top's SPEF and each tile copy's by ``-path``. At SS, over 123,667 endpoints:
+
+=============================== =========== ===========
+group                           setup (ps)  hold (ps)
+=============================== =========== ===========
+whole design                    -81.2       -53.2
+accumulator loops, every tile   +36.8       +78.6
+feeder paths                    +111.4      +218.5
+result paths                    +163.0      +30.4
+control buses                   +223.4      +148.7
+into the tiles' input registers +111.4      +61.1
+out of the tiles' output stage  +163.0      -53.2
+=============================== =========== ===========
+
+The 24 hold misses include four from tile 0's outputs to top registers; the
+rest and the setup misses are the top's own paths that its sign-off run
+also reports. The tiles' internal paths lose nothing against the tile run.
+
 What is next
 ------------
 

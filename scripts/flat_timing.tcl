@@ -204,6 +204,8 @@ foreach side $sides {
     puts $summary [format "%-40s %-6s %9d %9s %11s %8d" "whole design" [dict get $check_name $side] [sta::endpoint_count] $wns $tns $failing]
     report_checks -path_delay $side -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end > $out/worst_[dict get $check_name $side].rpt
     report_checks -path_delay $side -sort_by_slack -fields {slew cap fanout} -digits 1 >> $out/worst_[dict get $check_name $side].rpt
+    report_checks -path_delay $side -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+        -format end > $out/violators_[dict get $check_name $side].rpt
     progress "whole design [dict get $check_name $side]: WNS $wns ps, TNS $tns ps, $failing failing endpoints"
 }
 
