@@ -79,7 +79,7 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[19]}]
 # checked, since the same wires shift in the shift mode; the synthesized netlist has
 # no chains yet (scan_in unread), so the exceptions follow the stitching
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
-  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+  set_false_path -setup -through [get_pins u_tile_*/scan_in*]
   set_false_path -setup -through [get_pins u_tile_*/scan_out*]
 }
 

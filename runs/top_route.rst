@@ -147,9 +147,15 @@ into the tiles' input registers +111.4      +61.1
 out of the tiles' output stage  +163.0      -53.2
 =============================== =========== ===========
 
-The 24 hold misses include four from tile 0's outputs to top registers; the
-rest and the setup misses are the top's own paths that its sign-off run
-also reports. The tiles' internal paths lose nothing against the tile run.
+The 24 hold misses at SS include four from tile 0's outputs to top
+registers; the rest and the setup misses are the top's own paths that its
+sign-off run also reports. At FF, 1,176 endpoints miss hold (-76.3 ps), most
+of them SRAM write data, and tile 0's take, request and release registers
+miss into ``g_feeder[0]`` by 71.1 ps, because those feeder registers are
+clocked at 415 ps against tile 0's 270 ps. The accumulator loops keep
++35.9 ps of hold at FF, and their setup in flat equals the tile alone.
+The setup exceptions on the tiles' scan pins name the pins with -through,
+since in the flat netlist a tile pin is no endpoint.
 
 What is next
 ------------

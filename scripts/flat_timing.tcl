@@ -257,6 +257,7 @@ proc measure {label kind side args} {
 foreach side $sides {
     file delete $out/paths_[dict get $check_name $side].rpt
 }
+sta::set_report_path_format full
 foreach k $tiles {
     set tile u_tile_$k
     set inputs [get_pins $tile/* -filter "direction == input && name != core_clk"]
