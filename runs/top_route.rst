@@ -124,6 +124,10 @@ The project's own checks on the routed top:
 * ``check_final.py``: utilization 54.2% (passes the 54% target), SLVT 0.1%;
   1,378 logic cells in the channel between tiles 5 and 6, and the collector
   registers behind ``m_axis_tready`` about 215 um from the east edge, fail.
+* ``scan_flush.py`` on the final netlists with the tile's linked: 20
+  chains, 56,534 flops, 3,482 shift cycles, every bit back (603 s).
+* ``four_state.py`` on the final netlists: no control output unknown after
+  reset (3,229 samples).
 * ``clock_report.tcl`` at SS: the tiles' registers at 445 ps, the top's
   core_clk registers +36.7 ps and its cfg_clk registers +76.9 ps from them,
   the SRAMs -15.3 ps. The alignment was computed on placement estimates, and
