@@ -19,6 +19,7 @@ top_place_90        placement                -24.9    -201.3   n/a       n/a    
 top_place_106_r     placement                +2.6     0        n/a       n/a        n/a   149,857 um2 core, 51.7%
 tile_route_1        sign-off (OPEN)          +28.0    0        +6.1      0 edges    0     6,580 um2, 60.7%
 top_route_1         sign-off (FAIL)          -74.9    -155.3   -76.3     215 edges  113   149,857 um2 core, 54.2%
+top_route_2         sign-off (OPEN)          -74.9    -155.3   -76.3     215 edges  113   same database as above
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

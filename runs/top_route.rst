@@ -161,6 +161,29 @@ clocked at 415 ps against tile 0's 270 ps. The accumulator loops keep
 The setup exceptions on the tiles' scan pins name the pins with -through,
 since in the flat netlist a tile pin is no endpoint.
 
+Whole run on the committed configuration
+----------------------------------------
+
+The structure fix and the ``-through`` scan exceptions came after
+``top_route_1``, so the same routed database was signed off again with the
+committed constraints and configuration (run ``top_route_2``). The verdict is
+OPEN: 19 groups pass, structure among them, and every failing item matches a
+row of ``signoff/pending``. The figures equal those of ``top_route_1``:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 242 s
+    OPEN  slack        29 of 36 items passed, 260 s
+    OPEN  clocks       11 of 16 items passed, 331 s
+    OPEN  ir           0 of 2 items passed, 665 s
+    OPEN  drc          3 of 5 items passed, 3580 s
+    SIGNOFF OPEN vbs_top (not signed off): 19 passed; open: equiv, rtl,
+        routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+The run also reports hold at TT (-60.0 ps, 311 endpoints, tile 0's take into
+its feeder) and port skew at TT and FF (121 and 118 ps), which the open rows
+of slack and clocks cover.
+
 What is next
 ------------
 

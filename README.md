@@ -13,8 +13,8 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
 `signoff run` is OPEN with one open item, the control-logic mutant score
 (run `tile_route_1`). `vbs_top` is placed, clocked and routed to GDS on the
-tile's routed views, and its first whole `signoff run` fails (run
-`top_route_1`): hold at FF on the SRAM write data (-76.3 ps, not yet repaired
+tile's routed views, and its whole `signoff run` on the committed
+configuration is OPEN with 19 groups passed (run `top_route_2`): hold at FF on the SRAM write data (-76.3 ps, not yet repaired
 after global routing), setup at the stream input (-74.9 ps), slew, port skew,
 IR drop (2.55% against 2%), and 113 routing markers where the top's M5 band
 straps end against the south tiles' pins. Every miss stands in
