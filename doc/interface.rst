@@ -44,7 +44,8 @@ port                     dir   width   clock    meaning
 ``s_axil_rready``        in    1       cfg
 ``scan_en``              in    1       -        scan shift enable
 ``scan_in``              in    20      -        scan chain inputs
-``scan_out``             out   20      -        scan chain outputs, low until stitched
+``scan_out``             out   20      -        scan chain outputs; 0 to 15 through the tiles,
+                                                 16 to 19 low until stitched
 ======================== ===== ======= ======== ==========================================
 
 ``awprot`` and ``arprot`` are not implemented. Outputs are driven from

@@ -18,7 +18,8 @@ specification (Hallein-VBS interface specification). The reference model in
 The RTL is frozen at commit ee9455a, where coverage first met 90% of lines
 and branches at both levels; the RTL itself last changed in 1a093aa. A later
 RTL change names its reason (a report, a review finding or a failing test)
-in its commit message.
+in its commit message. Since the freeze, ``vbs_top`` links the tile scan
+chains in its RTL, for the sign-off equivalence and RTL checks.
 
 Parameters
 ----------

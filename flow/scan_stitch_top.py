@@ -80,22 +80,32 @@ def chain_output(chain, net):
     connect(buffer.findITerm("A"), net)
 
 
-# chains 0 to 15: chain k of tiles 2j and 2j+1 forms chain 4j+k
+# chains 0 to 15 come from the RTL, chain k of tiles 2j and 2j+1 forming chain 4j+k; they are
+# traced here through the port and repair buffers
+def reached(net):
+    found = {term.getName() for term in net.getBTerms() if term.getIoType() == "OUTPUT"}
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        if is_buffer(iterm.getInst().getMaster()):
+            found |= reached(iterm.getInst().findITerm("Y").getNet())
+        else:
+            found.add(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+    return found
+
+
 for pair in range(4):
-    first = block.findInst(f"u_tile_{2 * pair}")
-    second = block.findInst(f"u_tile_{2 * pair + 1}")
+    first = f"u_tile_{2 * pair}"
+    second = f"u_tile_{2 * pair + 1}"
     for k in range(4):
         chain = 4 * pair + k
-        connect(first.findITerm(f"scan_in[{k}]"), chain_input(chain))
-        link = first.findITerm(f"scan_out[{k}]")
-        if link.getNet() is None:
-            link.connect(odb.dbNet.create(block, f"tile_scan_link{chain}"))
-        connect(second.findITerm(f"scan_in[{k}]"), link.getNet())
-        end = second.findITerm(f"scan_out[{k}]")
-        if end.getNet() is None:
-            end.connect(odb.dbNet.create(block, f"tile_scan_end{chain}"))
-        chain_output(chain, end.getNet())
-        print(f"scan_stitch_top: chain {chain}: {first.getName()} and {second.getName()} chain {k}")
+        links = [(block.findBTerm(f"scan_in[{chain}]").getNet(), f"{first}/scan_in[{k}]"),
+                 (block.findInst(first).findITerm(f"scan_out[{k}]").getNet(), f"{second}/scan_in[{k}]"),
+                 (block.findInst(second).findITerm(f"scan_out[{k}]").getNet(), f"scan_out[{chain}]")]
+        for net, end in links:
+            if net is None or end not in reached(net):
+                sys.exit(f"scan_stitch_top: chain {chain} does not reach {end}")
+        print(f"scan_stitch_top: chain {chain}: {first} and {second} chain {k}")
 
 
 # flops whose D the net reaches, through the buffers that placement kept

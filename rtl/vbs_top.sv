@@ -40,8 +40,17 @@ module vbs_top
   output logic [19:0]  scan_out
 );
 
-  // chains are stitched after synthesis
-  assign scan_out = '0;
+  // chains 0 to 15 run through the tile pairs, chain 4j+k through chain k of tiles 2j
+  // and 2j+1; chains 16 to 19 hold the top's own flops and are stitched after synthesis
+  logic [7:0][3:0] tile_scan_in;
+  logic [7:0][3:0] tile_scan_out;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_scan_pair
+    assign tile_scan_in[2 * pair]     = scan_in[4 * pair +: 4];
+    assign tile_scan_in[2 * pair + 1] = tile_scan_out[2 * pair];
+    assign scan_out[4 * pair +: 4]    = tile_scan_out[2 * pair + 1];
+  end
+  assign scan_out[19:16] = '0;
 
   // resets
   logic core_port_reset;
@@ -418,7 +427,6 @@ module vbs_top
   logic [7:0][63:0] res_data;
   logic [7:0]       res_ready;
   logic [7:0]       tile_busy;
-  logic [7:0][3:0]  tile_scan_out;
 
   vbs_tile u_tile_0 (
     .core_clk(core_clk),
@@ -444,7 +452,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[0]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[0]),
     .scan_out(tile_scan_out[0])
   );
 
@@ -472,7 +480,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[1]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[1]),
     .scan_out(tile_scan_out[1])
   );
 
@@ -500,7 +508,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[2]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[2]),
     .scan_out(tile_scan_out[2])
   );
 
@@ -528,7 +536,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[3]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[3]),
     .scan_out(tile_scan_out[3])
   );
 
@@ -556,7 +564,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[4]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[4]),
     .scan_out(tile_scan_out[4])
   );
 
@@ -584,7 +592,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[5]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[5]),
     .scan_out(tile_scan_out[5])
   );
 
@@ -612,7 +620,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[6]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[6]),
     .scan_out(tile_scan_out[6])
   );
 
@@ -640,7 +648,7 @@ module vbs_top
     .ctl_k_max(ctl_k_max),
     .ctl_busy(tile_busy[7]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in(tile_scan_in[7]),
     .scan_out(tile_scan_out[7])
   );
 

@@ -37,7 +37,7 @@ reason = "both resets are asserted asynchronously outside the block and reach on
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan swap and chain stitching follow synthesis; the ports stand in the RTL with the outputs tied low"
+reason = "the scan swap and the stitching of the top flops follow synthesis; the RTL links the tile chains to scan_in[15:0] and scan_out[15:0] and ties scan_out[19:16] low"
 
 
 [[allow]]

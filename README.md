@@ -22,7 +22,11 @@ straps end against the south tiles' pins. Every miss stands in
 
 ![routed vbs_top](runs/vbs_top_route.png)
 
-The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa).
+The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
+change has been made since: `vbs_top` links the tile scan chains to
+`scan_in[15:0]` and `scan_out[15:0]` in its RTL, because the sign-off
+equivalence and RTL checks found 32 tile `scan_in` pins connected only after
+synthesis.
 
 ## Targets and results
 
