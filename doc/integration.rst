@@ -53,5 +53,7 @@ edge, and AXI4-Lite, scan, clocks and resets are on the south edge. The
 TSV field keep-out (45 x 45 um, centred 30% of the width from the west
 edge and 55% of the height from the south edge) is blocked on every
 layer, M8 and M9 included, and holds no bump. Supply enters on M9 from a
-staggered bump array with a 40 um pitch on each rail. Static IR drop is
+staggered bump array with a 40 um pitch on each rail. Each 16 um bump pad
+lands on a group of three 2 um M9 straps of its rail, and M8 carries two
+2 um straps of each rail every 20 um. Static IR drop is
 budgeted at 2% in the top and 1% in each tile, 3% in all.

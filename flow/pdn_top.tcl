@@ -16,9 +16,16 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
-# bumps at 40 um per rail, staggered by half a pitch: one M9 strap of each rail under every bump column
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 9.2
+# bumps at 40 um per rail, staggered by half a pitch: three M9 straps of each rail under every
+# bump column and two M8 straps of each rail every 20 um, at the 2 um width limit, since a single
+# 1.6 um strap of each left 2.5% of static drop at the tiles; pdngen drops a strap of a group
+# whose gap is under about 2.4 um
+foreach offset {5.0 9.4} {
+    add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset $offset
+}
+foreach offset {5.0 9.4 13.8} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 18.0 -pitch 40.0 -offset $offset
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -36,7 +43,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # tiles: their M5 straps are the supply pins
-define_pdn_grid -macro -cells vbs_tile -name tile -voltage_domains CORE
+# the halo stops the band's M5 straps short of the tile edges, where the tiles' M5 signal
+# pins sit, since straps that end on the edge short to the wires into those pins
+define_pdn_grid -macro -cells vbs_tile -name tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen

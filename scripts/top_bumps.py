@@ -2,8 +2,9 @@
 """Write the supply bumps of vbs_top as sign-off power sources.
 
 Each rail has a 40 um bump array on M9, the two rails staggered by half a
-pitch in both directions. A bump is a 16 um pad, fed as five points along the
-rail's M9 strap under it. No pad may touch the TSV keep-out.
+pitch in both directions. A bump is a 16 um pad over a group of the rail's M9
+straps, fed as five points along each strap under it. No pad may touch the TSV
+keep-out.
 
 usage: openroad -python -exit scripts/top_bumps.py DATABASE OUTPUT
 """
@@ -48,13 +49,24 @@ vdd, vss = straps("VDD"), straps("VSS")
 if not vdd or not vss:
     sys.exit("top_bumps: no M9 straps on VDD or VSS")
 
-# vdd columns every 40 um from the first vdd strap, vss columns halfway between
-first = min(s[0] + s[2] for s in vdd) / 2
+# straps closer than a pad form one bump column, centred on the group
+def columns(shapes):
+    centres = sorted({round((s[0] + s[2]) / 2, 3) for s in shapes})
+    groups = [[centres[0]]]
+    for x in centres[1:]:
+        if x - groups[-1][0] < PAD:
+            groups[-1].append(x)
+        else:
+            groups.append([x])
+    return [(sum(group) / len(group), group) for group in groups]
+
+
+# vdd columns every 40 um from the first vdd column, vss columns halfway between
+first = columns(vdd)[0][0]
 centre_y = die.yCenter() / dbu
 sources = {"VDD": [], "VSS": []}
 for net, shapes, x_shift, y_shift in [("VDD", vdd, 0.0, 0.0), ("VSS", vss, PITCH / 2, PITCH / 2)]:
-    columns = sorted({round((s[0] + s[2]) / 2, 3) for s in shapes})
-    for x in columns:
+    for x, group in columns(shapes):
         if abs((x - first - x_shift) / PITCH - round((x - first - x_shift) / PITCH)) > 1e-3:
             continue
         row = -int(centre_y // PITCH) - 1
@@ -65,7 +77,7 @@ for net, shapes, x_shift, y_shift in [("VDD", vdd, 0.0, 0.0), ("VSS", vss, PITCH
                 break
             if touches_keepout(x, y):
                 continue
-            points = [(x, y + d) for d in POINTS]
+            points = [(strap, y + d) for strap in group for d in POINTS]
             if all(any(s[0] <= px <= s[2] and s[1] <= py <= s[3] for s in shapes) for px, py in points):
                 sources[net].extend(points)
 
@@ -80,4 +92,4 @@ with open(output, "w") as out:
         for x, y in points:
             out.write(f'  ["M9", {x:.3f}, {y:.3f}],\n')
         out.write("]\n")
-print(f"top_bumps: {len(sources['VDD']) // len(POINTS)} VDD and {len(sources['VSS']) // len(POINTS)} VSS bumps")
+print(f"top_bumps: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS source points")
