@@ -38,13 +38,34 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 set_case_analysis 0 [get_ports scan_en]
 
+# tile channels
+# soft blockages keep logic out of the channels between neighbouring tiles, which hold
+# only repeaters, taps and fill; repair can still put buffers there
+set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vbs_tile"} {
+        lappend tiles [$inst getBBox]
+    }
+}
+set rows [dict create]
+foreach box $tiles {
+    dict lappend rows [$box yMin] $box
+}
+dict for {y boxes} $rows {
+    set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        $blockage setSoft
+    }
+}
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # port buffers beside their pins, so that repair drives the long wires from the edge
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach term [$block getBTerms] {
     set net [$term getNet]

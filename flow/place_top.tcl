@@ -32,6 +32,30 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# logic out of the tile channels
+# the soft blockages keep global placement out, but repair and the pull of the south-edge
+# pins still leave gates there; each moves 6 um into the band beyond its channel before
+# legalizing, since the band's edge rows are full
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set step [expr {6 * [$block getDbUnitsPerMicron]}]
+set evicted 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set south [expr {[$box yMin] < [$die yCenter]}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+        set y [expr {$south ? [$box yMax] + $step : [$box yMin] - $step - [$master getHeight]}]
+        $inst setLocation [$cell xMin] $y
+        incr evicted
+    }
+}
+puts "logic cells moved out of the tile channels: $evicted"
+
 # legal placement
 detailed_placement
 optimize_mirroring
