@@ -33,6 +33,31 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# the builder hangs a few sinks straight on a branch net far from its buffer, which gave
+# them up to 140 ps of clock slew at TT; each such sink gets a buffer of its own beside it
+set limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set sink_buffers 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $limit} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_sink_$sink_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sink_$sink_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    incr sink_buffers
+}
+puts "clock sinks far from their buffer: $sink_buffers"
+
 # tile branch: an H-tree of buffers over the eight tile pins, one buffer for each column,
 # one for each pair of columns and a root in the middle, since the tree builder stops
 # on this net's long wires (CTS-0065)
@@ -64,14 +89,32 @@ foreach {a b} $pins {
 }
 set left_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2.0}]
 set right_x [expr {([lindex $columns 2 0] + [lindex $columns 3 0]) / 2.0}]
-set root_net [clock_buffer clkbuf_tiles_root [expr {($left_x + $right_x) / 2.0}] $middle_y \
+# the trunk runs just south of the TSV keep-out where the tree's middle falls on it, since
+# the keep-out blocks every layer and a trunk across it is routed around the square
+proc trunk_y {middle_y} {
+    set block [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {$middle_y > [$box yMin] - $margin && $middle_y < [$box yMax] + $margin} {
+            return [expr {[$box yMin] - $margin}]
+        }
+    }
+    return $middle_y
+}
+set trunk [trunk_y $middle_y]
+set root_net [clock_buffer clkbuf_tiles_root [expr {($left_x + $right_x) / 2.0}] $trunk \
     [[$block findBTerm core_clk] getNet]]
-set half_nets [list [clock_buffer clkbuf_tiles_left $left_x $middle_y $root_net] \
-    [clock_buffer clkbuf_tiles_right $right_x $middle_y $root_net]]
+set half_nets [list [clock_buffer clkbuf_tiles_left $left_x $trunk $root_net] \
+    [clock_buffer clkbuf_tiles_right $right_x $trunk $root_net]]
+# a leaf buffer at each tile pin keeps the long column wires off the pin's slew
 foreach column $columns index {0 1 2 3} {
     set net [clock_buffer clkbuf_tiles_column_$index [lindex $column 0] $middle_y [lindex $half_nets [expr {$index / 2}]]]
     foreach iterm [lindex $column 1] {
-        $iterm connect $net
+        lassign [centre [$iterm getBBox]] x y
+        set name clkbuf_tiles_leaf_[[$iterm getInst] getName]
+        $iterm connect [clock_buffer $name $x $y $net]
     }
 }
 global_connect

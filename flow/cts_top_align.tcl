@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 
 # latency alignment: the top's registers and SRAM pins (midway between early and late)
 # are brought to the tiles' pin arrival plus the tile view's clock tree path
+# clock wires are estimated on M7 here: on the routed top that estimate came within 16 ps
+# of the extracted mean arrival of every group, where M5 read the tile pins 50 ps late
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M7
 estimate_parasitics -placement
 
 proc tree_path {lib kind} {
@@ -158,13 +160,29 @@ while 1 {
     if {$next eq ""} break
     lappend chain $next
 }
-set sram_root [clock_buffer clkbuf_srams_root [expr {($left_x + $right_x) / 2.0}] $middle_y [lindex $chain 0]]
-set half_nets [list [clock_buffer clkbuf_srams_left $left_x $middle_y $sram_root] \
-    [clock_buffer clkbuf_srams_right $right_x $middle_y $sram_root]]
+# the trunk runs just south of the TSV keep-out where the tree's middle falls on it, since
+# the keep-out blocks every layer and a trunk across it is routed around the square
+proc trunk_y {middle_y} {
+    set block [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {$middle_y > [$box yMin] - $margin && $middle_y < [$box yMax] + $margin} {
+            return [expr {[$box yMin] - $margin}]
+        }
+    }
+    return $middle_y
+}
+set trunk [trunk_y $middle_y]
+set sram_root [clock_buffer clkbuf_srams_root [expr {($left_x + $right_x) / 2.0}] $trunk [lindex $chain 0]]
+set half_nets [list [clock_buffer clkbuf_srams_left $left_x $trunk $sram_root] \
+    [clock_buffer clkbuf_srams_right $right_x $trunk $sram_root]]
 foreach column $columns index {0 1 2 3} {
     set net [clock_buffer clkbuf_srams_column_$index [lindex $column 0] $middle_y [lindex $half_nets [expr {$index / 2}]]]
     foreach pin [lindex $column 1] {
-        [lindex $pin 2] connect $net
+        lassign $pin x y iterm
+        [lindex $pin 2] connect [clock_buffer clkbuf_srams_leaf_[string map {. _} [[$iterm getInst] getName]] $x $y $net]
     }
 }
 global_connect
@@ -175,6 +193,12 @@ set root_input [[$block findInst clkbuf_srams_root] findITerm A]
 $root_input disconnect
 $root_input connect [lindex $chain $tap]
 puts [format "sram branch tapped %d buffers down the chain of %d" $tap [expr {[llength $chain] - 1}]]
+
+# the clock ports' own nets reach only the first chain buffer beside the pin, and with the
+# tree's double spacing they cannot leave pins that sit one track from their neighbours
+foreach clock {core_clk cfg_clk} {
+    [[$block findBTerm $clock] getNet] setNonDefaultRule NULL
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] macro_libs.tcl]
 set out $::env(OUT_DIR)
 read_db $out/4_1_align.odb
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# clock wires estimated as in the alignment
+set_wire_rc -clock -layer M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $barred_cells
@@ -17,6 +18,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# slew with a margin, since detailed routing lengthens the long scan and result wires
+# beyond the global-route estimate that the later repair sees
+set_max_transition 320 [current_design]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # setup in the functional mode
 unset_dont_use *_ASAP7_75t_SL

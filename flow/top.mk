@@ -3,7 +3,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_BUILD ?= build/vbs_top
 TOP_LIB_DIR := $(TOP_BUILD)/lib
 TOP_LOG := $(TOP_BUILD)/logs
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_MAX_ROUTING_LAYER := M7
 TOP_PLACE_DENSITY := 0.5
 SRAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
@@ -90,11 +90,9 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 	$(call top_run,IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_top.tcl,picture)
 
 # clock trees, routing and the final database
-# M6 is the only horizontal layer over the SRAMs and the tiles, so it keeps most of its tracks;
-# hold is repaired at the tree stage only, since repair on the top's global routes ran over
-# 25 minutes for 1,254 endpoints
+# M6 is the only horizontal layer over the SRAMs and the tiles, so it keeps most of its tracks
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
-	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=10 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=0 \
+	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=10 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=1 \
 	DETAILED_ROUTE_END_ITER=10
 TOP_TILE_FINAL := $(TILE_ABSTRACT)/vbs_tile_SS.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib $(TILE_ABSTRACT)/vbs_tile.lef
 
