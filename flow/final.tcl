@@ -1,7 +1,7 @@
 # final database, netlist, DEF and extracted parasitics
 source [file join [file dirname [info script]] libs.tcl]
 set out $::env(OUT_DIR)
-read_db $out/5_3_fill.odb
+read_db $out/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : {5_3_fill}}].odb
 global_connect
 write_db $out/6_final.odb
 write_def $out/6_final.def
