@@ -22,6 +22,7 @@ top_route_1         sign-off (FAIL)          -74.9    -155.3   -76.3     215 edg
 top_route_2         sign-off (OPEN)          -74.9    -155.3   -76.3     215 edges  113   same database as above
 top_trial_a         detailed route           +38.2    0        -77.9     0 edges    2     trial, grid and trees
 top_route_3         sign-off (OPEN)          +7.1     0        -54.8     0 edges    0     149,857 um2 core, 54.2%
+top_route_4         sign-off (OPEN)          +5.6     0        -67.5     0 edges    0     ECO of the above
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -30,8 +31,8 @@ The records:
   with the three stage faults met on the way.
 * ``top_route.rst``: the top's clock trees (three attempts), routing, its
   whole sign-off run and the project's own checks on it.
-* ``top_closure.rst``: the top's second pass (``top_trial_a`` and
-  ``top_route_3``), with the causes of the first run's misses and their
+* ``top_closure.rst``: the top's second pass (``top_trial_a``,
+  ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.
 
 * ``top_first_placement.rst``: the top's outline, macro placement and
@@ -41,7 +42,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed GDS of
-``tile_route_1`` (M2 to M5) and ``top_route_3`` (M4 to M7, with the keep-out
+``tile_route_1`` (M2 to M5) and ``top_route_4`` (M4 to M7, with the keep-out
 as the black square in the band), drawn by ``flow/picture_gds.py``.
 
 ``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``, with

@@ -14,16 +14,16 @@ vbs_tile,timed_endpoints,27050
 vbs_tile,wire_length_um,178794
 vbs_top,bench_block_cycles_per_histogram,183
 vbs_top,bench_cycles_per_histogram,1514
-vbs_top,cell_area_um2,2945.31
+vbs_top,cell_area_um2,3010.48
 vbs_top,core_area_um2,151882
 vbs_top,die_area_um2,153592
 vbs_top,excepted_endpoints,76
 vbs_top,exceptions,8
-vbs_top,hold_slack_ns,-0.0599
+vbs_top,hold_slack_ns,-0.068191
 vbs_top,max_delays_ns,0.943
 vbs_top,period_ns,0.943
-vbs_top,power_mw,235.844
-vbs_top,setup_slack_ns,0.007086
+vbs_top,power_mw,235.876
+vbs_top,setup_slack_ns,0.005563
 vbs_top,synth_cells,12797
 vbs_top,timed_endpoints,22056
-vbs_top,wire_length_um,671644
+vbs_top,wire_length_um,676989

@@ -1,7 +1,7 @@
 Second pass on vbs_top
 ======================
 
-The second top run (``top_route_3``) takes the top again from its power
+The second top run (``top_route_3``) and its ECO (``top_route_4``) take the top again from its power
 grid, with the tile chains linked in the RTL, and fixes the causes that the
 reports of ``top_route_1`` and ``top_route_2`` named. The tile and its views
 are those of ``tile_route_1``.
@@ -165,12 +165,47 @@ paths out of the tiles' output stage, whose take, request and release
 registers missed by 71.1 ps into their feeder in ``top_route_1``, keep
 +21.2 ps, and the paths into the tiles' input registers +2.9 ps.
 
+ECO on the routed database
+--------------------------
+
+Run ``top_route_4`` adds a scripted ECO stage (``flow/eco_top.tcl``) on the
+routed ``top_route_3`` database. It extracts the routed database, repairs
+slew and hold on those parasitics at SS and FF (44 slew buffers, 838 hold
+buffers, hold then +10 ps at the repair's margin), places the new cells
+among the locked ones and routes every net again from new global routes,
+because the router's incremental mode on this database rerouted every net
+against the old wires (over 880,000 markers in its first iteration in a
+trial). Detailed routing ended with no marker after 46 minutes. The whole
+``signoff run`` is again OPEN with 25 groups passed:
+
+============================= ===================== =====================
+figure                        ``top_route_3``       ``top_route_4``
+============================= ===================== =====================
+setup, SS                     +7.1 ps               +5.6 ps
+hold, SS / TT / FF            -59.9 / -54.3 / -54.8 -65.2 / -68.2 / -67.5
+hold endpoints missed, FF     320                   27
+pins over the slew limit, SS  51                    24
+port skew, SS                 82 ps                 100 ps
+static drop, VDD / VSS        1.36% / 1.54%         1.36% / 1.54%
+routing, DRC, LVS             clean                 clean
+============================= ===================== =====================
+
+Routing every net again moved the clock wires too, so the paths that the
+repair had left near zero came back up to 67.5 ps short, on shift and
+capture paths into ``g_feeder[1]`` and the result stages, and port skew
+rose to 100 ps (``u_result_stage_5.data_q[0]`` clocked 101 ps after the
+mean). Flat timing on ``top_route_4`` meets setup at SS (+9.8 ps) and
+misses hold on 64 endpoints at FF, 37 of them out of the tiles' output stage
+into the result stages (-5.2 ps); the accumulator loops keep +36.8 ps of
+setup and +35.9 ps of hold at FF. The scan flush (20 chains, 634 s) and the
+four-state check pass on its netlists.
+
 What is next
 ------------
 
-A hold ECO on the routed database, with the new cells' nets routed again,
-would clear the misses above, as would clock gates placed beside their
-driving buffer before the tree is built. The SRAM branch needs delay of its
+A hold ECO that keeps the clock wires, routing only the new cells' nets,
+and clock gates placed beside their driving buffer before the tree is built
+would clear the hold misses. The SRAM branch needs delay of its
 own ahead of its root, and the electrical repair after global routing needs
 a slew margin on the long scan and result nets. Every remaining miss stands
 in ``signoff/pending``.

@@ -13,12 +13,12 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
 `signoff run` is OPEN with one open item, the control-logic mutant score
 (run `tile_route_1`). `vbs_top` is placed, clocked and routed to GDS on the
-tile's routed views, and its whole `signoff run` is OPEN with 25 groups
-passed (run `top_route_3`): setup, routing, DRC, LVS, IR drop (1.36%),
-equivalence and the RTL checks pass, while hold misses by 59.9 ps at SS and
-54.8 ps at FF (320 endpoints behind clock gates that sit far from their
-driving buffers), 51 pins exceed the slew limit, port skew is 82 ps against
-47 ps, and the tile's open item holds the top open. Every miss stands in
+tile's routed views, with an ECO stage on the routed database, and its
+whole `signoff run` is OPEN with 25 groups passed (run `top_route_4`):
+setup, routing, DRC, LVS, IR drop (1.36%), equivalence and the RTL checks
+pass, while hold misses by 67.5 ps at FF on 27 endpoints, 24 pins exceed the
+slew limit, port skew is 100 ps against 47 ps, and the tile's open item
+holds the top open. Every miss stands in
 `signoff/pending` with its figure, and `runs/top_closure.rst` gives the
 causes.
 
@@ -45,11 +45,11 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_1` |
 | tile clock skew at the registers | none | 25 ps (signoff), 28 ps late arrival at SS (own report) | `tile_route_1` |
 | SLVT share | at most 35% | 0.1% in the tile | `check-final-tile`, 93b527b |
-| top setup and hold, routed | at least 0 | +7.1 ps (SS setup), -59.9 ps (SS hold), -54.8 ps (FF hold) | `top_route_3`, 6041999 |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_3` |
-| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `top_route_3`, 6041999 |
-| top routing, DRC, LVS | clean | clean | `top_route_3`, 6041999 |
-| block power (workload run, TT) | none | 235.8 mW | `top_route_3` |
+| top setup and hold, routed | at least 0 | +5.6 ps (SS setup), -65.2 ps (SS hold), -67.5 ps (FF hold, 27 endpoints) | `top_route_4`, ff2de13 |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_4` |
+| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `top_route_4`, ff2de13 |
+| top routing, DRC, LVS | clean | clean | `top_route_4`, ff2de13 |
+| block power (workload run, TT) | none | 235.9 mW | `top_route_4` |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
