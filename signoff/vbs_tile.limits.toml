@@ -35,3 +35,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_cycles_per_histogram"
 max = 1600
+
+# outline set at RTL freeze: 105.57 um square, 57% of the core placed,
+# the 58% utilization of the specification
+[[goal]]
+figure = "die_area_um2"
+max = 11150

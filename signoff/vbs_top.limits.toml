@@ -83,3 +83,10 @@ max = 1600
 [[goal]]
 figure = "bench_block_cycles_per_histogram"
 max = 230
+
+# outline set at RTL freeze: 460.24 x 333.72 um, 1.38 times as wide as it is
+# tall, at the 54% utilization of the specification (cells of the top and the
+# tiles and the SRAMs over the core less the keep-out)
+[[goal]]
+figure = "die_area_um2"
+max = 153600
