@@ -46,7 +46,8 @@ foreach blockage [$block getBlockages] {
     set south [expr {[$box yMin] < [$die yCenter]}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} continue
+        if {[$master isBlock] || [$master getType] ni {CORE CORE_TIELOW CORE_TIEHIGH}
+            || [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} continue
         set cell [$inst getBBox]
         if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
         set y [expr {$south ? [$box yMax] + $step : [$box yMin] - $step - [$master getHeight]}]
@@ -55,6 +56,64 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "logic cells moved out of the tile channels: $evicted"
+
+# collector output stage against the east edge
+# the collector's own logic holds its output stage about 120 um from the edge, outside
+# the east quarter, so the register behind each m_axis output and every register that
+# m_axis_tready reaches move to 100 um from the edge at their own height
+proc port_register {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {} }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return [list $inst] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+proc cone_registers {net} {
+    set registers {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                lappend registers $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+set east_limit [expr {[$die xMax] - 100 * [$block getDbUnitsPerMicron]}]
+set stage {}
+foreach bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend stage {*}[port_register [$bterm getNet]]
+    } else {
+        lappend stage {*}[cone_registers [$bterm getNet]]
+    }
+}
+set moved 0
+foreach inst [lsort -unique $stage] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= $east_limit} continue
+    $inst setLocation $east_limit [$cell yMin]
+    incr moved
+}
+puts "collector output stage registers moved east: $moved of [llength [lsort -unique $stage]]"
 
 # legal placement
 detailed_placement
