@@ -32,6 +32,14 @@ read_slang --keep-hierarchy --ignore-assertions {*}$include_args --top $top {*}[
 setattr -unset init
 hierarchy -check -top $top
 
+# a register that drives a module's output keeps its own flop, so that the merge
+# of equal registers never gives a port register of the tile a second load
+# away from its port (fd_near was merged with the accumulator clear)
+yosys proc
+yosys opt_clean
+yosys select -count o:* %ci2 {t:$*dff*} %i
+yosys setattr -set keep 1 o:* %ci2 {t:$*dff*} %i
+
 # coarse, keeping the units as modules
 # kit cells count by their area against a NAND2xp33 when sizing modules
 synth -top $top -booth -run :fine
