@@ -1,59 +1,299 @@
 Hallein-VBS integration notes
 =============================
 
-The block is delivered as ``vbs_top`` with its GDS, LEF, Liberty at SS and
-FF, the netlist and the SDC of each mode. It holds eight hardened
-``vbs_tile`` partitions, whose own views are delivered beside it.
+The block is ``vbs_top``, a 460.24 x 333.72 um macro for the logic die of
+the stacked SPAD receiver, one per chip. It holds eight hardened
+``vbs_tile`` partitions and sixteen ``fakeram7_64x256`` histogram buffers.
+Histograms enter on the north edge, results leave on the east edge, and the
+clocks, resets, AXI4-Lite and scan are on the south edge. A 45 x 45 um
+keep-out inside the outline is left for the TSV field that supplies the
+SPAD die. The design and its derivations are in the Hallein-VBS
+specification, and the ports and registers in the Hallein-VBS interface
+specification.
+
+Neither level is signed off. The tile's sign-off run is OPEN with one open
+item, the control-logic mutant score (``tile_route_1``). The top's is OPEN
+with 25 groups passed (``top_route_4``). Its hold misses by 67.5 ps at FF
+on 27 endpoints, 24 pins exceed the 320 ps slew limit, and the port skew is
+100 ps against 47 ps.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/vbs_tile/`` and ``build/handoff/vbs_top/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners or modes
+     - notes
+   * - GDS
+     -
+     - The top's GDS contains the tile's. The SRAM cells are empty, because
+       the kit has no layout for ``fakeram7_64x256``, so the SRAM layout
+       must be merged in at integration.
+   * - LEF
+     -
+     - abstract of the routed level
+   * - Verilog netlist without supply pins
+     -
+     - filler, decap and tap cells left out
+   * - Verilog netlist with supply pins
+     -
+     -
+   * - SPEF
+     - SS, FF
+     - extracted from the routed database with the kit's extraction rules
+   * - SDC
+     - ``func``, ``shift``
+     - the level's own constraints
+   * - Liberty
+     - SS, FF
+     - timing model of the routed level
+
+The tile's Liberty views are written from the routed tile with its SPEF
+and without port drivers. They carry no slew limit on their inputs, so the
+parent sets the kit's 320 ps limit on the nets that reach them.
 
 Clocks
 ------
 
-``core_clk`` must run at 1.06 GHz or below. ``cfg_clk`` must be divided by
-two from the same source, with its rising edges on rising edges of
-``core_clk`` at the block's pins, because paths between the two clocks are
-timed in one core_clk period and cross without synchronizers. The skew
-between the two pins is part of the 28 ps setup and 8 ps hold uncertainty.
-No other relation between the clocks is supported.
+``core_clk`` runs at 1.06 GHz (943 ps) or below. ``cfg_clk`` is divided by
+two from the same source outside the block, with each rising edge on a
+rising edge of ``core_clk`` at the block's pins. The constraints create
+both clocks at the pins with coincident rising edges and no source
+latency. The paths between them are timed in one ``core_clk`` period and
+cross without synchronizers, so no other phase is supported. Skew between
+the two pins is not modelled beyond the clock uncertainty of 28 ps (setup)
+and 8 ps (hold).
+
+The AXI4-Lite ports are on ``cfg_clk``, so the AXI4-Lite master must be
+clocked by ``cfg_clk`` or a clock of the same phase at the boundary. The
+stream ports and scan chains 0 to 18 are on ``core_clk``, and scan chain 19
+is on ``cfg_clk``.
+
+Inside the block the registers of both clocks are clocked late, at the
+tiles' register arrival. The port registers sit at a mean of 463 ps after
+the ``core_clk`` pin at SS (``top_route_4``). The port budgets below count
+from that mean arrival, so the neighbours' clocks must be balanced to it.
+
+In the ``shift`` mode both clock pins run the 200 MHz shift clock, aligned
+as in ``func``.
 
 Resets
 ------
 
-Both resets are active low and may be asserted at any time, and each is
-held for at least its minimum length (the specification's Resets section).
-The histogram source and the result receiver must share ``core_rst_n``
-with the block, as AXI4-Stream requires: a result cut by a core reset is
-dropped by the receiver, and a packet cut by it is not resent. The
-AXI4-Lite master must share ``cfg_rst_n``. After a cfg reset the settings
-are back at their defaults in the block, and software writes them again
+Both resets are active low. Each can be asserted asynchronously at any
+time and is released through a two-flop synchronizer on its own clock.
+``cfg_rst_n`` also passes a second synchronizer on ``core_clk``. The
+block's constraints bound the path from each reset pin to its first
+synchronizer stage to 943 ps and check no hold on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - buffers, tiles, both streams, counters, sticky status
+     - shadow and live settings
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
+     - shadow and live settings, AXI4-Lite state
+     - histograms in flight, which finish with their latched settings
+
+No port accepts a transfer while the logic behind it is in reset. After
+a reset is released at its pin, the first transfer can be accepted on the
+fourth edge of its clock. The histogram source and the result receiver must
+share ``core_rst_n`` with the block, as AXI4-Stream requires. A result cut
+by a core reset is dropped by the receiver, and a packet cut by it is not
+resent. The AXI4-Lite master must share ``cfg_rst_n``. After a cfg reset
+the settings are back at their defaults, and software writes them again
 and commits.
 
-Settings
---------
+Settings and streams
+--------------------
 
 Software writes the settings registers and then writes 1 to
-``CONTROL.COMMIT``. Histograms taken by a tile after the commit use the
-new settings. Histograms already taken finish with the settings they
-latched. A setting written without a commit has no effect.
+``CONTROL.COMMIT``. Histograms taken by a tile after the commit use the new
+settings, and histograms already taken finish with the ones they latched. A
+setting written without a commit has no effect.
 
-Streams
+A histogram is a packet of 128 beats with ``tlast`` on the last one.
+Short and long packets are padded or cut and flagged in their results, so
+the result stream holds one record per packet in packet order.
+``s_axis_tready`` falls while the next buffer in rotation is busy. At the
+sustained rate the block takes 183 ``core_clk`` cycles per histogram
+against a limit of 230 (top bench, workload run).
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loads
+5 fF in the block's constraints. The budget is the time the outside of the
+block may take, counted from the mean clock arrival at the block's
+registers. The Hallein-VBS specification, section Timing budgets, derives
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, ``func``
+     - outside, ``shift``
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 425 ps in and out
+     - 2,500 ps
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 380 ps in and out
+     - 2,500 ps
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 943 ps in and out
+     - 2,500 ps
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``core_clk``
+     - 471.5 ps
+     - 2,500 ps
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``cfg_clk``
+     - 943 ps
+     - 2,500 ps
+   * - ``scan_en``
+     - none
+     - tied low
+     - held high for the whole shift
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - asynchronous assertion
+     - asynchronous assertion
+
+The tile's own ports, which only the top reaches, have 60% of the period
+outside in ``func`` and 50% in ``shift``.
+
+Pin map
 -------
 
-Packets must be 128 beats with ``tlast`` on the last one. Short and long
-packets are accepted, padded or cut, and flagged in their results, so the
-result stream always holds one record per packet in packet order.
-``s_axis_tready`` falls while the next buffer in rotation is busy, and the
-block needs no more than 230 core_clk cycles per histogram at the
-sustained rate.
+Positions are from the block's lower left corner. The pins within each
+region are ordered by the pin placer, at least one track apart.
 
-Floorplan and power
--------------------
+.. list-table::
+   :header-rows: 1
 
-The histogram stream enters on the north edge, results leave on the east
-edge, and AXI4-Lite, scan, clocks and resets are on the south edge. The
-TSV field keep-out (45 x 45 um, centred 30% of the width from the west
-edge and 55% of the height from the south edge) is blocked on every
-layer, M8 and M9 included, and holds no bump. Supply enters on M9 from a
-staggered bump array with a 40 um pitch on each rail. Each 16 um bump pad
-lands on a group of three 2 um M9 straps of its rail, and M8 carries two
-2 um straps of each rail every 20 um. Static IR drop is
-budgeted at 2% in the top and 1% in each tile, 3% in all.
+   * - ports
+     - edge
+     - region
+     - layer
+   * - ``s_axis_*`` (139 pins)
+     - north
+     - above the tile channels between columns 1 and 2 and between
+       columns 2 and 3
+     - M7
+   * - ``m_axis_*`` (67 pins)
+     - east
+     - y 136.9 to 196.9 um
+     - M6
+   * - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+       ``s_axil_*``
+     - south
+     - above the tile channel between columns 1 and 2, near the middle of
+       the edge
+     - M7
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - above the tile channel between columns 2 and 3
+     - M7
+   * - ``VDD``, ``VSS``
+     - none
+     - bump array over the block
+     - M9
+
+The tile columns start at x 1.15, 118.66, 236.02 and 353.52 um and are
+105.57 um wide, so the channels between them are about 11.9 um wide.
+Signals route on M2 to M7 inside the block. M8 and M9 carry its power
+grid.
+
+Supply and bumps
+----------------
+
+The block has one voltage domain, ``VDD`` and ``VSS``, and takes power
+only through its M9 bumps. Each rail has a 16 um pad every
+40 um in both directions, and the VSS array is offset from the VDD array by
+20 um in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad centres, x
+     - pad centres, y
+     - pads
+   * - VDD
+     - 30.48 to 430.48 um, every 40 um
+     - 46.86 to 286.86 um, every 40 um
+     - 73
+   * - VSS
+     - 10.48 to 450.48 um, every 40 um
+     - 26.86 to 306.86 um, every 40 um
+     - 95
+
+Pads that would touch the TSV keep-out are left out, four of VDD and one of
+VSS. The static IR-drop limit of 3% per rail is shared as 2% in the top and
+1% in each tile, and the analyses take the bumps as their sources, so the
+drop ahead of the bumps is not part of it. The measured drops are 1.36% on VDD and 1.54% on VSS in the top
+(``top_route_4``) and 0.38% in the tile (``tile_route_1``). The block takes
+235.9 mW in the workload run at TT (``top_route_4``).
+
+TSV keep-out
+------------
+
+The keep-out spans x 115.57 to 160.57 um and y 161.05 to 206.05 um, a
+45 x 45 um square centred at 30% of the width from the west edge and 55%
+of the height from the south edge. It holds no cell, no wire on any layer
+from M1 to M9, no power strap and no bump pad. It is left whole for the TSV
+field.
+
+Scan
+----
+
+The block has 20 scan chains of ``SDFHx1`` flops, which invert at every
+stage, and every clock gate opens while ``scan_en`` is high. Chains 0 to 15
+run through two tiles each. Chain ``4j + k`` enters at ``scan_in[4j+k]``,
+passes chain ``k`` of tile ``2j`` and then of tile ``2j + 1``, and leaves at
+``scan_out[4j+k]``. Chains 16 to 18 hold the top's own ``core_clk`` flops,
+and chain 19 its ``cfg_clk`` flops. Each tile has four chains on
+``core_clk``.
+
+Shift runs at 200 MHz on both clock pins with ``scan_en`` held high. A
+flush through all 20 chains (56,534 flops) takes 3,482 shift cycles, 17.4 us
+at 5 ns (``top_route_1``). The scan flush on the final netlists passes
+through every chain (``top_route_4``).
+
+Estimates and figures not yet measured
+--------------------------------------
+
+The SRAM's Liberty is a typical view only. The block's constraints derate
+its delays by a further 10% at every corner, which makes its 218 ps access
+240 ps. Every figure that depends on that view is an estimate:
+
+* the top's setup and hold slack (+5.6 ps setup at SS and -67.5 ps hold at
+  FF in ``top_route_4``)
+* the flat timing of both levels, apart from the accumulator loops inside
+  the tiles
+* the feeder path slack (+273.6 ps setup at SS and +161.2 ps hold at FF in
+  the flat timing of ``top_route_4``)
+* the hold of about 50 ps that the SRAM inputs need
+
+The static IR drop and the power of the top take each SRAM at the given
+2.5 mW, so they are estimates as well. No SRAM view at SS or FF is
+available, so none of these figures has been measured on a characterized
+SRAM. The port registers' clock arrival is recorded at SS only, and so are
+the tile's sign-off latency and skew.

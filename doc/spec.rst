@@ -467,3 +467,742 @@ logic behind them takes it one distribution register later, so a port
 never accepts a transfer while the logic behind it is in reset. After a
 reset is released at the port, the first transfer can be accepted on the
 fourth edge of its clock.
+
+Outlines
+--------
+
+Both outlines were fixed at RTL freeze and stand as goals on the die area
+in the sign-off limits, at most 11,150 um2 for the tile and 153,600 um2
+for the top. Utilization is the area of every standard cell, taps included
+and fill and decap left out, over the core. At the top the cells of the top
+and of the eight tiles are counted with the sixteen SRAMs, over the core
+less the keep-out. The floorplan checks accept 58% within 4 points in the
+tile and 54% within 3 points at the top.
+
+The tile outline comes from its first placed netlist. Run
+``tile_place_112`` placed the synthesized tile on a 112 um square, where
+its cells and taps covered 6,326 um2 after port buffers, repair and
+legalization. At 58% that needs a core of 10,907 um2.
+
+.. list-table:: Outline of vbs_tile
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - site, row height
+     - 0.054 um, 0.27 um
+   * - cells and taps, placed (``tile_place_112``)
+     - 6,326 um2
+   * - core for 58%
+     - 10,907 um2, a square of 104.44 um
+   * - core in whole sites and rows
+     - 1,935 sites by 387 rows, 104.49 x 104.49 um, 10,918 um2
+   * - core to die edge
+     - 0.54 um (two rows) on each side
+   * - die
+     - 105.57 x 105.57 um, 11,145 um2
+   * - utilization
+     - 57.0% placed (``tile_place_106``), 60.7% routed (``tile_route_1``)
+
+The top's width is the row of four tiles and three tile channels of
+11.9 um, with 0.1 um of room for the tiles to snap to the tracks. Its
+height is the largest of three heights. The keep-out's centre lies at 55%
+of the height, so its lower edge rises with the outline, and the rule that
+keeps it clear of the lower SRAM row sets the height. At the 54% height the
+keep-out would lie on the lower SRAM row, which is why the placed top first
+came out below 54%.
+
+.. list-table:: Outline of vbs_top
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - tile outline
+     - 105.57 x 105.57 um
+   * - tile cells and taps (``tile_place_106``)
+     - 6,224 um2
+   * - top cells, synthesized
+     - 1,812 um2
+   * - SRAM, from its LEF
+     - 33.25 x 46.8 um, 1,556 um2, 24,898 um2 for sixteen
+   * - cell area as defined above
+     - 76,504 um2
+   * - core width, 4 x 105.57 + 3 x 11.9 + 0.1, in whole sites
+     - 458.08 um (8,483 sites)
+   * - height for 54%, (76,504 / 0.54 + 45 x 45) / 458.08
+     - 313.7 um
+   * - height for a 16 um channel between the SRAM rows,
+       2 x (105.57 + 5 + 46.8) + 16
+     - 330.7 um
+   * - height for 2.5 um between the lower SRAM row and the keep-out,
+       (1.08 + 105.57 + 5 + 46.8 + 2.5 + 22.5) / 0.55 - 2 x 1.08
+     - 331.4 um
+   * - core in whole rows
+     - 458.08 x 331.56 um (1,228 rows), 151,882 um2
+   * - core to die edge
+     - 1.08 um (four rows) on each side
+   * - die
+     - 460.24 x 333.72 um, 153,592 um2, 1.38 to 1
+   * - core less the keep-out
+     - 149,857 um2
+   * - utilization
+     - 51.7% placed (``top_place_106_r``), 54.2% routed (``top_route_4``)
+
+The routed top reaches 54.2% on the same outline because its cells grew
+after placement. The sign-off runs give the routed tile 6,580 um2 of cells
+(``tile_route_1``) and the top's own logic 3,010 um2 (``top_route_4``).
+
+Floorplan of vbs_tile
+---------------------
+
+The tile holds standard cells only. Its core has 387 rows of 1,935 sites,
+with a tap cell (``TAPCELL_ASAP7_75t_L``, also used as end cap) every
+25 um, which gave 778 taps and 774 end caps (``tile_place_106``). The
+floorplan check allows 30 um between taps. Signals route on M2 to M5, and
+nothing of the tile reaches above M5.
+
+Every signal pin lies on the south edge. The pins are spread evenly along
+the edge, 2 um clear of each corner, in five groups from west to east,
+each group by port with bits ascending. They alternate between M3
+and M5, each on the free track of its layer nearest its even position,
+and an M5 track within 0.1 um of a supply strap is not used. Each pin is
+0.2 um deep. The 223 pins give a pitch of 0.455 um.
+
+.. list-table:: Pins of vbs_tile, south edge, west to east
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+     - distance from the west edge
+   * - feeder
+     - ``fd_ready``, ``fd_channel``, ``fd_flags``, ``fd_valid``,
+       ``fd_data``, ``fd_take``, ``fd_req``, ``fd_near``, ``fd_release``
+     - 48
+     - about 2.2 to 23.6 um
+   * - result
+     - ``res_valid``, ``res_data``, ``res_last``, ``res_ready``
+     - 67
+     - about 24.1 to 54.2 um
+   * - clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - about 54.6 and 55.1 um
+   * - control
+     - ``ctl_cfar_scale`` to ``ctl_k_max``, ``ctl_busy``
+     - 97
+     - about 55.5 to 99.2 um
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 9
+     - about 99.7 to 103.3 um
+
+Every input pin reaches the D pin of one register through buffers and, at
+most, the AND gate of that register's synchronous reset. Every output pin
+is driven by a register through buffers and inverters, since the scan flop
+has only QN. These port registers must lie in the quarter of the tile that
+faces its pins, with the centre of each within 0.25 of the outline height
+(26.4 um) of the south edge. The scan ports are exempt, as they connect to
+the ends of the chains. In ``tile_route_1`` the ``fd_near`` register,
+which synthesis merged with ``u_ctrl/accum_clear_q``, lies 30.9 um from
+the south edge and misses the rule. It is an open item.
+
+Floorplan of vbs_top
+--------------------
+
+The top holds the eight tiles in two rows with the SRAM band between them.
+Positions are given from the die's lower left corner, for the lower left
+corner of each macro.
+
+.. list-table:: Macros of vbs_top (``top_place_106_r``)
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - position
+   * - ``u_tile_0`` to ``u_tile_3``, north row
+     - R0, pins facing south
+     - x 1.15, 118.66, 236.02, 353.52 um, y 227.07 um
+   * - ``u_tile_4`` to ``u_tile_7``, south row
+     - MX, pins facing north
+     - the same x, y 1.08 um
+   * - ``u_sram_t_0`` and ``u_sram_t_1``
+     - MY and R0
+     - west and east SRAM of tile t's pair, pin edges facing the pair
+       channel
+   * - pair 0, upper row
+     - MY, R0
+     - x 12.62 and 61.87 um, y 175.30 um
+   * - pairs 1 to 3, upper row
+     - MY, R0
+     - abutting from x 165.57 um to 413.07 um, y 175.30 um
+   * - pairs 4 to 7, lower row
+     - MY, R0
+     - centred on their tiles' columns, y 111.70 um
+
+Tile ``t`` and tile ``t + 4`` share column ``t``. The band between the
+tile rows is 120.4 um tall. From south to north it holds a 5 um gap, the
+lower SRAM row (y 111.70 to 158.50 um), a channel of 16.8 um, the upper
+SRAM row (y 175.30 to 222.10 um) and a 5 um gap. A pair is 82.5 um wide,
+two SRAMs and a 16 um pair channel, which holds the feeder's select logic
+and the write-bus drivers (the floorplan check accepts 14 to 18 um). The
+upper row cannot centre pairs 1 to 3 on their tiles, because the keep-out
+lies in it. Pair 0 stays on its tile, 20.5 um west of the keep-out, and
+pairs 1 to 3 abut each other from 5 um east of it, so pairs 1 and 3 lie
+35 um east and west of their tiles' centres. Every feeder pin of a tile
+must lie within 150 um of its pair channel, and the floorplan script stops
+on any that does not. Macros either abut or keep 2 um apart, and none lies
+within 2 um of the keep-out. The nearest is the lower SRAM row, 2.55 um
+below it.
+
+The ingest sits in the channel between the SRAM rows under the north-edge
+stream pins, the collector at its east end and the register file under the
+south-edge pins. The write data is registered once for each SRAM row.
+
+.. list-table:: Channels of vbs_top
+   :header-rows: 1
+
+   * - channel
+     - width
+     - contents
+   * - between neighbouring tiles of a row (six)
+     - 11.9 um planned, 11.79 to 11.93 um placed (``top_place_106_r``),
+       at most 12 um
+     - repeaters, taps and fill only
+   * - between a tile row and its SRAM row
+     - 5 um
+     - top logic
+   * - pair channel
+     - 16 um
+     - feeder select, write-bus drivers
+   * - between the SRAM rows
+     - 16.8 um
+     - ingest, collector, register file, trunks of the clock branches
+
+Soft placement blockages cover the six tile channels during global
+placement, and logic cells that repair and legalization still put there
+are moved 6 um into the band before the legal placement. In ``top_route_4``
+four tie cells of the register file remain in the channel between tiles 5
+and 6, which is an open item.
+
+The TSV keep-out is 45 x 45 um, centred at 30% of the die width (138.07 um)
+and 55% of the die height (183.55 um). It spans x 115.57 to 160.57 um and
+y 161.05 to 206.05 um. It lies in the space left between pair 0 and
+pair 1, where it covers the channel between the SRAM rows (all but its
+southern 2.55 um) and the lower 30.75 um of the upper SRAM row. It lies
+21 um below the north tiles. It carries a placement
+blockage and a routing obstruction on every layer from M1 to M9, the rows
+are cut around it, the power grid has no strap in it, and no bump pad
+touches it. The clock trunks of the top run 2 um south of it.
+
+The top routes signals on M2 to M7. Over the tiles and the SRAMs only M6
+and M7 are free, and M6 is the only horizontal layer there, so global
+routing keeps 95% of the M6 and M7 tracks and 75% of the others. M8 and M9
+carry power only.
+
+.. list-table:: Pins of vbs_top
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - region
+     - layer
+   * - ``s_axis_*``
+     - north
+     - above the tile channels between columns 1 and 2 and between
+       columns 2 and 3
+     - M7
+   * - ``m_axis_*``
+     - east
+     - within 30 um of the middle of the SRAM band (y 136.9 to 196.9 um)
+     - M6
+   * - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+       ``s_axil_*``
+     - south
+     - above the tile channel between columns 1 and 2, the clocks and
+       resets within 10% of the die width of the middle
+     - M7
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - above the tile channel between columns 2 and 3
+     - M7
+
+Within its region the pin placer orders the pins, at least one track
+apart. North and south pins lie only above tile channels, whose rows take
+the port buffers, and each port buffer is moved to its pin before repair.
+
+The port registers of the top must lie near the edge of their interface.
+Inputs must reach registers before any macro pin, and outputs come from
+registers through buffers.
+
+.. list-table:: Port registers of vbs_top
+   :header-rows: 1
+
+   * - ports
+     - bound for the register centres
+     - distance
+   * - ``s_axis_*``
+     - north of the lower SRAM row's south edge
+     - 222.0 um from the north edge
+   * - ``m_axis_*``
+     - in the east quarter of the die
+     - 115.06 um from the east edge
+   * - ``s_axil_*``
+     - south of the upper SRAM row's south edge
+     - 175.3 um from the south edge
+
+In ``top_route_4`` the collector's output registers behind
+``m_axis_tdata`` lie 119 to 121 um from the east edge (36 faults), which is
+an open item.
+
+Clock trees
+-----------
+
+Every clock gate is an instance of ``vbs_clock_gate`` around the kit's
+``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en``, so every gated
+register shifts, and the synchronized reset of its domain is ORed into its
+enable. The tile has twelve gates and the top's own logic nineteen. Trees
+are built from ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` in LVT with
+a ``BUFx12f`` root.
+
+In the tile the tree builder makes one ``core_clk`` tree with clock wires
+estimated on M5. It put the clock gates on a tree of their own and
+balanced it against the register tree with seven delay buffers. The
+constraints are then read again, so that the port budgets count from the
+registers' mean clock arrival, and setup and hold are repaired at SS and
+FF together with a 10 ps hold margin for flat timing.
+
+.. list-table:: Clock of vbs_tile (``tile_route_1``)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latency, midway between early and late arrival (sign-off)
+     - 215 ps
+     - not recorded
+   * - skew (sign-off)
+     - 25 ps
+     - not recorded
+   * - late arrival at the 6,722 registers (clock report)
+     - 223 to 251 ps
+     - 131 to 147 ps
+   * - clock tree path in the tile's Liberty view, min and max
+     - 167.7 and 206.2 ps
+     - 104.5 and 126.0 ps
+   * - hold buffers from the repair after the tree
+     - 1,821
+     -
+
+The top's tiles clock their registers one tile insertion delay behind
+their pins. The top's own registers and SRAMs are therefore clocked late
+as well, so that the registered boundary needs few hold buffers and the
+tile's 60% rule holds in both directions. Each of ``core_clk`` and
+``cfg_clk`` is built in four steps:
+
+1. The tile and SRAM clock pins are taken off the net, and the tree builder
+   makes the register tree over the top's registers and clock gates. A
+   sink more than 30 um from its driving buffer gets a ``BUFx8`` of its own
+   beside it (19 in ``top_route_3``).
+2. The tiles hang on an H-tree of ``BUFx12f``, with a root and two half
+   buffers on a trunk, a buffer for each column and a leaf buffer at each
+   tile clock pin. Where the tree's middle falls on the keep-out, the trunk runs
+   2 um south of it.
+3. A chain of ``BUFx12f`` at the clock port, ahead of every load except the
+   tile branch, delays the top's registers until their mean arrival, taken
+   midway between early and late, reaches the target. The target is the
+   mean arrival at the tile clock pins plus the tile view's clock tree
+   path (the mean of min and max), and a buffer adds about 18 ps.
+4. The sixteen SRAM clock pins hang on an H-tree of their own, four columns
+   of four, with its trunk placed as in step 2. It is tapped from the
+   ``core_clk`` chain at the buffer that clocks the SRAMs about 40 ps ahead
+   of the target, so that the write inputs need little hold repair and the
+   read data starts early.
+
+The alignment estimates clock wires on M7. On the routed ``top_route_1``
+that estimate came within 16 ps of the extracted mean arrival of every
+group, where an estimate on M5 read the tile pins 50 ps late. The clock
+port nets carry no double-spacing rule, because their pins sit one track
+from their neighbours.
+
+The project's clock report holds the mean arrival of the top's
+``core_clk`` registers, ``cfg_clk`` registers and SRAM clock pins within
+30 ps of the tiles' mean register arrival, and the spread of each register
+group within 100 ps. Note that an SRAM branch 40 ps ahead, as step 4 aims,
+would miss that check by 10 ps. The sign-off run holds the skew at the port
+registers within 47 ps.
+
+.. list-table:: Clocks of vbs_top at SS (``top_route_4``)
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - ``core_clk`` registers from the tiles' register arrival
+     - +36.0 ps
+     - 30 ps
+   * - ``cfg_clk`` registers from the tiles' register arrival
+     - +56.0 ps
+     - 30 ps
+   * - spread of the ``core_clk`` registers
+     - 159 ps
+     - 100 ps
+   * - SRAM clock pins from the tiles' register arrival
+     - 95.3 ps early
+     - 30 ps
+   * - port skew, SS, TT and FF
+     - 100, 90 and 82 ps
+     - 47 ps
+   * - mean port register arrival
+     - 463 ps
+     -
+
+The SRAM branch is tapped at the end of a chain of three buffers, which is
+why the SRAMs are clocked so early. These figures are open items.
+
+In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
+rising edges aligned as in ``func``, and ``scan_en`` is held high for the
+whole shift, which opens every clock gate. In ``func`` ``scan_en`` is held
+low. The tile's flow constraints leave ``scan_en`` free with three periods
+for setup (two for hold), so that placement does not treat it as a
+one-cycle signal and hold repair still sees the shift paths. At the top the
+case analysis on ``scan_en`` is lifted while the ports are buffered and
+while hold is repaired.
+
+Scan chains
+-----------
+
+Every flop is swapped for ``SDFHx1`` after synthesis by an OpenDB script,
+because OpenROAD's scan replacement fails on ASAP7, and the chains are
+stitched by location after global placement. ``SDFHx1`` has only QN, so a
+chain inverts at every flop. A chain never mixes clocks, and a
+synchronizer's first stage is always followed directly by its second.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops
+   * - ``vbs_tile``
+     - 0 to 3
+     - ``core_clk``
+     - the tile's flops in four stripes of equal count, west to east
+   * - ``vbs_top``
+     - ``4j + k``, 0 to 15
+     - ``core_clk``
+     - ``scan_in[4j+k]``, chain ``k`` of tile ``2j``, chain ``k`` of tile
+       ``2j + 1``, ``scan_out[4j+k]``
+   * - ``vbs_top``
+     - 16 to 18
+     - ``core_clk``
+     - the top's own ``core_clk`` flops in three stripes, west to east
+   * - ``vbs_top``
+     - 19
+     - ``cfg_clk``
+     - the top's ``cfg_clk`` flops
+
+Each chain runs north up the west half of its stripe and back south down
+its east half, so both of its ends lie at the south edge, beside the scan
+pins. The links through the tiles are part of the top's RTL, and the top's
+own chains are stitched in the layout, where each ``scan_in`` gets a buffer
+beside its pin. Tiles ``2j`` and ``2j + 1`` are neighbours in one row.
+
+The scan flush on the final netlists of ``top_route_1`` shifted through
+all 20 chains, 56,534 flops, in 3,482 shift cycles, which is 17.4 us at
+5 ns. It passes on the netlists of ``top_route_3`` and ``top_route_4`` too.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails along its rows and M5 straps, which are its
+supply pins. The top reaches them from M6.
+
+.. list-table:: Grid of vbs_tile
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - a VDD and a VSS strap 0.072 um apart, first at 2.7 um
+     - 0.12 um
+     - 5.4 um
+
+The top's grid covers the whole core, tiles included, from M6 up, and its
+M1, M2 and M5 cover the band and the channels. Its supply pins are on M9.
+
+.. list-table:: Grid of vbs_top
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch
+   * - M1, M2
+     - rails on the rows of the band and the channels
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps in the band, stopped 1 um short of every tile edge
+     - 0.12 um
+     - 2.16 um
+   * - M5 over each SRAM
+     - straps across the SRAM's M4 rails, with a 1 um halo around it
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - straps over the core
+     - 0.288 um
+     - 4.32 um
+   * - M7
+     - straps over the core
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - two straps of each rail, 4.4 um apart
+     - 2 um
+     - 20 um
+   * - M9
+     - three straps of each rail, 4.4 um apart, under each bump column
+     - 2 um
+     - 40 um
+
+The tiles' M5 signal pins sit on their edges, so the band's M5 straps stop
+1 um short of each tile to avoid shorting the wires into those pins.
+pdngen drops a strap from a group whose gap to the next is under about
+2.4 um, which sets the 4.4 um spacing within a group. The cut arrays
+between M6 and M7 and between M8 and M9 are given their own pitch, because
+the defaults break the via spacing rules.
+
+Power enters through bumps on M9. Each rail has a 16 um pad every 40 um
+in both directions, and the VSS array is offset from the VDD array by
+20 um in both directions. A pad lies over a group of three M9 straps of its
+rail and feeds each of them at five points, 3 um apart. Pads that would
+touch the keep-out are left out.
+
+.. list-table:: Bumps of vbs_top, pad centres
+   :header-rows: 1
+
+   * - rail
+     - columns (x)
+     - rows (y)
+     - pads
+   * - VDD
+     - 30.48 um and every 40 um to 430.48 um (11)
+     - 46.86 um and every 40 um to 286.86 um (7)
+     - 73, four left out at the keep-out
+   * - VSS
+     - 10.48 um and every 40 um to 450.48 um (12)
+     - 26.86 um and every 40 um to 306.86 um (8)
+     - 95, one left out at the keep-out
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add,
+so it is shared out as 1% inside a tile and 2% in the top's grid down to
+the tile pins. The top's analysis takes each SRAM at 2.5 mW and each tile
+at the power of its own workload run (17.6 mW in ``tile_route_1``). The
+SRAM figure is an assumption, not a model, so the top's drop is an
+estimate.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - ``vbs_tile``
+     - 1%
+     - 0.38% (2.7 mV)
+     - ``tile_route_1``
+   * - ``vbs_top``, one 1.6 um strap of each rail on M8 and M9
+     - 2%
+     - 2.52% at the tiles, grid alone (estimate)
+     - run record Second pass on vbs_top, Causes and fixes
+   * - ``vbs_top``, the grid above
+     - 2%
+     - 1.35% at the tiles, grid alone (estimate)
+     - run record Second pass on vbs_top, Causes and fixes
+   * - ``vbs_top``
+     - 2%
+     - 1.36% VDD, 1.54% VSS (estimate)
+     - ``top_route_3``, ``top_route_4``
+   * - both levels, sum of the worst figures
+     - 3%
+     - 1.92% (estimate)
+     - ``tile_route_1`` and ``top_route_4``
+
+The block takes 235.9 mW in the workload run at TT (``top_route_4``), an
+estimate because it counts the SRAMs at 2.5 mW each.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, with parasitics
+extracted from the routed database.
+
+.. list-table:: Clocks and margins
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``core_clk``
+     - 943 ps in ``func``, 5,000 ps in ``shift``
+   * - ``cfg_clk``
+     - 1,886 ps in ``func``, 5,000 ps in ``shift``
+   * - uncertainty
+     - 28 ps setup, 8 ps hold, every clock and mode
+   * - on-chip variation
+     - cell and net delays derated by 5% early and late
+   * - SRAM
+     - cell delays derated by a further 10%, because its Liberty is a
+       typical view only
+   * - port driver and load
+     - ``BUFx2_ASAP7_75t_L`` on every input, 5 fF on every output
+
+Port budgets count from the clock's mean arrival at the level's registers,
+not from the clock port, once the tree is built. The sign-off command's
+constraint helper picks the register clock pin nearest that mean as the
+reference.
+
+.. list-table:: Port budgets of vbs_top
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, ``func``
+     - outside, ``shift``
+   * - ``s_axis_*`` in and ``s_axis_tready`` out
+     - ``core_clk``
+     - 425 ps (518 ps inside)
+     - 2,500 ps
+   * - ``m_axis_*`` out and ``m_axis_tready`` in
+     - ``core_clk``
+     - 380 ps (563 ps inside)
+     - 2,500 ps
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 943 ps, 50% of 1,886 ps
+     - 2,500 ps
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``core_clk``
+     - 471.5 ps
+     - 2,500 ps
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``cfg_clk``
+     - 943 ps
+     - 2,500 ps
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - at most 943 ps from the port to the first synchronizer stage, no
+       hold check
+     - as ``func``
+   * - ``scan_en``
+     - none
+     - held low
+     - held high
+
+In ``func`` the setup paths through the tiles' scan pins are false. With
+``scan_en`` low every scan flop selects D, so a tile's ``scan_in`` is
+never sampled, and its ``scan_out`` reaches only the next tile's
+``scan_in`` or a ``scan_out`` port. Their hold stays checked, because the
+same wires shift in ``shift``.
+
+Every tile port has 60% of the period outside in ``func`` (565.8 ps, which
+leaves 377.2 ps inside) and 50% in ``shift`` (2,500 ps). The top
+keeps to the 60% in both directions, with its registers clocked at the
+tiles' register arrival. A path from a top register or SRAM must reach a
+tile input pin within 565.8 ps of the clock edge at the tile's registers.
+A tile output leaves its pin within 377.2 ps, so the top has 565.8 ps, less
+uncertainty, from the pin to its capturing register. Flat timing across
+both levels confirms the rule.
+
+The feeder path is the top's critical path. It runs from the SRAM clock
+through the read, the 256-to-32 select in the pair channel and at most
+150 um of repeated wire to the tile's input register, in one cycle with no
+register in the top.
+
+.. list-table:: Feeder path budget
+   :header-rows: 1
+
+   * - part
+     - time
+   * - top's share, 60% of 943 ps
+     - 565.8 ps
+   * - SRAM access, 218 ps typical, derated by 10% (estimate)
+     - 240 ps
+   * - 256-to-32 select
+     - about 70 ps
+   * - wire of at most 150 um and its repeaters
+     - about 256 ps remaining
+   * - SRAM clock ahead of the tile registers (step 4 of the clock plan)
+     - about 40 ps more
+
+A tile feeder pin more than 150 um from its pair channel is a floorplan
+fault. In ``top_place_106_r``, with ideal clocks and a tile view without
+its tree, the path from ``u_sram_1_0`` to ``u_tile_1/fd_data[12]``
+arrived at 533.8 ps (239.8 ps of SRAM access, 294 ps of select and wire),
+with 315 ps of slack against the tile register (estimate).
+
+The result buses of the two western columns (tiles 0, 1, 4 and 5) run about
+380 um to the collector at the east end, so each has one register stage
+(``vbs_result_stage``) in the band. The grant protocol absorbs the extra
+cycle. The other four tiles drive the collector directly.
+
+The accumulator loop is the tile's critical path and stays one register.
+It must close at SS with scan flops, clock gates, 5% OCV and 28 ps of
+uncertainty. The SRAM inputs need about 50 ps of hold at every corner
+(estimate), which the hold buffers on the write path provide.
+
+.. list-table:: Measured timing
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - tile setup, ``func``, SS
+     - +28.0 ps
+     - ``tile_route_1``
+   * - tile setup, ``shift``, SS
+     - +2,235 ps
+     - ``tile_route_1``
+   * - tile hold, SS and FF
+     - +14.0 ps and +6.1 ps
+     - ``tile_route_1``
+   * - accumulator loop, placed tile, SS
+     - +43.0 ps
+     - ``tile_place_106``
+   * - top setup, SS (estimate)
+     - +5.6 ps
+     - ``top_route_4``
+   * - top hold, SS, TT and FF (estimate)
+     - -65.2, -68.2 and -67.5 ps (27 endpoints at FF)
+     - ``top_route_4``
+   * - flat setup, SS (estimate)
+     - +9.8 ps
+     - ``top_route_4``
+   * - flat hold, FF (estimate)
+     - -67.5 ps on 64 endpoints, 37 of them from the tiles' output stage
+       into the result stages (-5.2 ps)
+     - ``top_route_4``
+   * - accumulator loops in flat timing, every tile
+     - +36.8 ps setup at SS, +35.9 ps hold at FF
+     - ``top_route_4``
+   * - feeder paths in flat timing (estimate)
+     - +273.6 ps setup at SS, +161.2 ps hold at FF
+     - ``top_route_4``
+   * - paths into the tiles' input registers in flat timing (estimate)
+     - +19.4 ps hold at FF
+     - ``top_route_4``
+
+Every timing figure of ``vbs_top`` includes SRAM paths timed on the
+typical-only SRAM view, so each is an estimate. The accumulator loops lie
+inside the tiles and rest on no SRAM view, and their setup in flat timing
+equals the tile's own (``top_route_1``). The top's hold misses are open
+items.
