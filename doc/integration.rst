@@ -21,40 +21,43 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into
-``build/handoff/vbs_tile/`` and ``build/handoff/vbs_top/``.
+``build/handoff/<level>/``, with ``<level>`` being ``vbs_tile`` or
+``vbs_top``, and lists every file with its checksum, the run and the commit
+in ``build/handoff/MANIFEST.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - corners or modes
+     - file
      - notes
    * - GDS
-     -
+     - ``<level>.gds``
      - The top's GDS contains the tile's. The SRAM cells are empty, because
        the kit has no layout for ``fakeram7_64x256``, so the SRAM layout
        must be merged in at integration.
    * - LEF
-     -
+     - ``<level>.lef``
      - abstract of the routed level
    * - Verilog netlist without supply pins
-     -
+     - ``<level>.v``
      - filler, decap and tap cells left out
    * - Verilog netlist with supply pins
-     -
-     -
+     - ``<level>_pg.v``
+     - filler, decap and tap cells left out
    * - SPEF
-     - SS, FF
-     - extracted from the routed database with the kit's extraction rules
+     - ``<level>_SS.spef``, ``<level>_FF.spef``
+     - The kit has one set of extraction rules, so both corners carry the
+       same parasitics.
    * - SDC
-     - ``func``, ``shift``
-     - the level's own constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the constraints of each mode as signed off
    * - Liberty
-     - SS, FF
-     - timing model of the routed level
+     - ``<level>_SS.lib``, ``<level>_FF.lib``
+     - timing model of the routed level, written without port drivers
 
-The tile's Liberty views are written from the routed tile with its SPEF
-and without port drivers. They carry no slew limit on their inputs, so the
+The tile's Liberty views are written from the routed tile with its SPEF.
+They carry no slew limit on their inputs, so the
 parent sets the kit's 320 ps limit on the nets that reach them.
 
 Clocks
