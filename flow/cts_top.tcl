@@ -28,15 +28,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gates beside their registers
+# a gate that placement left far from the registers it clocks puts a long unbalanced wire
+# below the tree, so each gate moves to the centre of its registers before the tree is built
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr gates_moved
+}
+puts "clock gates moved to their registers: $gates_moved"
+detailed_placement
+
+# gated and free branches balanced level by level, and buffers every 50 um along the
+# tree's wires: left to itself the builder drove a leaf cluster 110 um away over one
+# repeater, which clocked it 60 ps after the other registers
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -distance_between_buffers 50 \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# the builder hangs a few sinks straight on a branch net far from its buffer, which gave
-# them up to 140 ps of clock slew at TT; each such sink gets a buffer of its own beside it
+# sinks far from their driving buffer, reported only
 set limit [expr {30 * [$block getDbUnitsPerMicron]}]
-set sink_buffers 0
+set far_sinks 0
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -44,19 +72,9 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL"} continue
     lassign [$inst getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $limit} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_sink_$sink_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_sink_$sink_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    incr sink_buffers
+    if {abs($x - $driver_x) + abs($y - $driver_y) >= $limit} { incr far_sinks }
 }
-puts "clock sinks far from their buffer: $sink_buffers"
+puts "clock sinks over 30 um from their driver: $far_sinks"
 
 # tile branch: an H-tree of buffers over the eight tile pins, one buffer for each column,
 # one for each pair of columns and a root in the middle, since the tree builder stops

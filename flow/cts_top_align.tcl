@@ -25,13 +25,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# latency alignment: the top's registers and SRAM pins (midway between early and late)
-# are brought to the tiles' pin arrival plus the tile view's clock tree path
-# clock wires are estimated on M7 here: on the routed top that estimate came within 16 ps
-# of the extracted mean arrival of every group, where M5 read the tile pins 50 ps late
+# latency alignment: the late arrival of the top's registers and SRAM pins is brought to the
+# tiles' late pin arrival plus the tile view's maximum clock tree path, as the clock report
+# judges them
+# clock wires are estimated on M5 here: the tree stage's M5 estimate put the registers and
+# SRAMs within 5 ps of the offsets from the tiles that the extracted top showed, where M7
+# read the registers 27 ps early and the SRAMs 32 ps early
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 proc tree_path {lib kind} {
@@ -43,12 +45,12 @@ proc tree_path {lib kind} {
     return $value
 }
 set tile_lib $::env(TILE_LIB)
-set tile_tree [expr {([tree_path $tile_lib min] + [tree_path $tile_lib max]) / 2.0}]
+set tile_tree [tree_path $tile_lib max]
 
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -76,7 +78,7 @@ proc delay_root {clock round count} {
     set port_net [$port getNet]
     set loads {}
     foreach iterm [$port_net getITerms] {
-        if {[[$iterm getInst] getName] ne "clkbuf_tiles_root"} {
+        if {![string match clkbuf_tiles_* [[$iterm getInst] getName]]} {
             lappend loads $iterm
         }
     }
@@ -102,6 +104,37 @@ proc delay_root {clock round count} {
     global_connect
 }
 
+# a chain of buffers ahead of one input pin, placed beside it
+proc delay_pin {iterm count name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    lassign [[$iterm getInst] getLocation] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master "${name}_$index"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "${name}_${index}_net"]
+        $next setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $next
+        set net $next
+    }
+    $iterm connect $net
+    global_connect
+}
+
+# the later of the two core_clk groups sets the target: a tile branch that arrives early
+# gets its delay ahead of its root, registers that arrive early get it at the clock port
+set offset [expr {[mean_arrival [top_registers core_clk]] - $target}]
+set count [expr {int(round($offset / 18.0))}]
+if {$count > 0} {
+    delay_pin [[$block findInst clkbuf_tiles_root] findITerm A] $count clkbuf_tiles_delay
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival [get_pins u_tile_*/core_clk]] + $tile_tree}]
+    puts [format "tile branch delayed by %d buffers: tile registers at %.1f ps" $count $target]
+}
 foreach clock {core_clk cfg_clk} {
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
@@ -113,9 +146,9 @@ foreach clock {core_clk cfg_clk} {
         delay_root $clock $round $count
     }
 }
-# SRAM branch: an H-tree over the sixteen SRAM clock pins, tapped from the core_clk
-# alignment chain where it clocks the SRAMs about 40 ps ahead of the registers, so that
-# their inputs need little hold repair and their read data starts early
+# SRAM branch: an H-tree over the sixteen SRAM clock pins with a delay of its own at its
+# root, aimed 5 ps ahead of the tiles' registers, which after legalizing and repair clocked
+# them 15 to 20 ps further ahead; their inputs then need little hold repair
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -148,18 +181,6 @@ foreach {a b c d} $pins {
 set left_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2.0}]
 set right_x [expr {([lindex $columns 2 0] + [lindex $columns 3 0]) / 2.0}]
 
-# the chain's nets in order from the port
-set chain [list [[$block findBTerm core_clk] getNet]]
-while 1 {
-    set next ""
-    foreach iterm [[lindex $chain end] getITerms] {
-        if {[string match clkbuf_align_core_clk_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
-            set next [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-    if {$next eq ""} break
-    lappend chain $next
-}
 # the trunk runs just south of the TSV keep-out where the tree's middle falls on it, since
 # the keep-out blocks every layer and a trunk across it is routed around the square
 proc trunk_y {middle_y} {
@@ -175,7 +196,8 @@ proc trunk_y {middle_y} {
     return $middle_y
 }
 set trunk [trunk_y $middle_y]
-set sram_root [clock_buffer clkbuf_srams_root [expr {($left_x + $right_x) / 2.0}] $trunk [lindex $chain 0]]
+set sram_root [clock_buffer clkbuf_srams_root [expr {($left_x + $right_x) / 2.0}] $trunk \
+    [[$block findBTerm core_clk] getNet]]
 set half_nets [list [clock_buffer clkbuf_srams_left $left_x $trunk $sram_root] \
     [clock_buffer clkbuf_srams_right $right_x $trunk $sram_root]]
 foreach column $columns index {0 1 2 3} {
@@ -187,12 +209,12 @@ foreach column $columns index {0 1 2 3} {
 }
 global_connect
 estimate_parasitics -placement
-set early [expr {$target - 40.0 - [mean_arrival [get_pins u_sram_*/clk]]}]
-set tap [expr {min(max(int(round($early / 17.0)), 0), [llength $chain] - 1)}]
-set root_input [[$block findInst clkbuf_srams_root] findITerm A]
-$root_input disconnect
-$root_input connect [lindex $chain $tap]
-puts [format "sram branch tapped %d buffers down the chain of %d" $tap [expr {[llength $chain] - 1}]]
+set early [expr {$target - 5.0 - [mean_arrival [get_pins u_sram_*/clk]]}]
+set count [expr {int(round($early / 18.0))}]
+if {$count > 0} {
+    delay_pin [[$block findInst clkbuf_srams_root] findITerm A] $count clkbuf_srams_delay
+}
+puts [format "sram branch delayed by %d buffers" [expr {max($count, 0)}]]
 
 # the clock ports' own nets reach only the first chain buffer beside the pin, and with the
 # tree's double spacing they cannot leave pins that sit one track from their neighbours

@@ -5,7 +5,7 @@ set out $::env(OUT_DIR)
 read_db $out/4_1_align.odb
 source $platform/setRC.tcl
 # clock wires estimated as in the alignment
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $barred_cells

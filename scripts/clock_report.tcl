@@ -1,6 +1,7 @@
 # Clock insertion delay and skew of one level, one corner a session, on the routed
 # database and its SPEF. At the top the tiles' registers count too: each one's arrival is
-# the tile pin's arrival plus the tile view's clock tree path (min and max).
+# the tile pin's late arrival plus the tile view's maximum clock tree path, since every
+# other group is judged by its late arrival too.
 # The check fails when the top's own registers or the SRAM clock pins sit further than
 # LATENCY_MATCH_PS from the tiles' mean register arrival, or when a report is empty.
 # env: LEVEL (tile or top), DB, SPEF, SDC, REPORT, CORNER; at the top SRAM_LIB and TILE_LIB
@@ -66,7 +67,6 @@ foreach pin [all_registers -clock_pins] {
     }
     if {$cell eq "vbs_tile"} {
         dict lappend groups "$clock tiles" [expr {$late + [tree_path $tile_lib max]}]
-        dict lappend groups "$clock tiles" [expr {$early + [tree_path $tile_lib min]}]
     } elseif {[string match fakeram* $cell]} {
         dict lappend groups "$clock srams" $late
     } else {
