@@ -37,3 +37,61 @@ flat-timing-cut: $(FLAT_CUT_SPEF) $(FLAT_INPUTS)
 	@$(call flat_run,SS,$(FLAT_BUILD)/cut,TILE_SPEF_3=$(FLAT_CUT_SPEF)); \
 	if [ $$status -ne 0 ] && grep -q '^FAIL flat timing SS: nets without parasitics: u_tile_3 ' $(FLAT_BUILD)/cut/SS/run.log; then \
 		echo "flat-timing-cut: the cut net was found"; else echo "FAIL flat-timing-cut: the cut net was not found"; exit 1; fi
+
+# every accumulator loop of every tile copy, with the feeder and result paths beside
+# them; FLAT_HANDOFF names a hand-off folder to read its netlists and corner SPEF instead
+ACC_BUILD ?= $(FLAT_BUILD)/accumulators
+ACC_CONSTRAINTS ?= constraints
+FLAT_THREADS ?= 4
+ifdef FLAT_HANDOFF
+acc_files = $(FLAT_HANDOFF)/vbs_tile/vbs_tile.v $(FLAT_HANDOFF)/vbs_tile/vbs_tile_$(1).spef \
+	$(FLAT_HANDOFF)/vbs_top/vbs_top.v $(FLAT_HANDOFF)/vbs_top/vbs_top_$(1).spef
+acc_env = TILE_NETLIST=$(word 1,$(call acc_files,$(1))) TILE_SPEF=$(word 2,$(call acc_files,$(1))) \
+	TOP_NETLIST=$(word 3,$(call acc_files,$(1))) TOP_SPEF=$(word 4,$(call acc_files,$(1)))
+else
+acc_files = $(FLAT_INPUTS)
+acc_env =
+endif
+
+acc_run = mkdir -p $(2)/$(1) && env $(FLAT_ENV) $(call acc_env,$(1)) THREADS=$(FLAT_THREADS) FLAT_DIR=$(2) CORNER=$(1) \
+	CONSTRAINTS_DIR=$(3) sta -no_init -exit scripts/flat_accumulators.tcl > $(2)/$(1)/accumulators.log 2>&1; \
+	status=$$?; grep -v '^Warning 1212' $(2)/$(1)/accumulators.log | tail -3; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2)/$(1)/accumulators.log; then echo "FAIL accumulators $(1): sta exited with $$status"; fi
+
+.PHONY: flat-accumulators flat-accumulators-fault
+
+flat-accumulators: $(ACC_BUILD)/accumulators.rpt
+
+$(ACC_BUILD)/SS/accumulators.rpt: $(call acc_files,SS)
+$(ACC_BUILD)/FF/accumulators.rpt: $(call acc_files,FF)
+$(ACC_BUILD)/%/accumulators.rpt: $(FLAT_TILE)/lib/.unpacked scripts/flat_accumulators.tcl scripts/flat_timing.tcl \
+		$(wildcard $(ACC_CONSTRAINTS)/*.sdc)
+	@$(call acc_run,$*,$(ACC_BUILD),$(ACC_CONSTRAINTS)); [ $$status -eq 0 ]
+
+# setup at SS and hold at SS and FF, one row for each loop and path group
+$(ACC_BUILD)/accumulators.rpt: $(ACC_BUILD)/SS/accumulators.rpt $(ACC_BUILD)/FF/accumulators.rpt
+	awk 'FNR == 1 { corner = (FILENAME ~ /\/SS\//) ? "SS" : "FF" } \
+	  /^(loop|feeder|result) / && NF == 8 { key = $$1 " " $$2 " " $$3; if (!(key in count)) { order[++rows] = key; count[key] = $$5 } \
+	    slack[key, $$4 "_" corner] = $$6; failing[key] += $$7; periods[key, $$4] = $$8; next } \
+	  /^exceptions: / { exceptions = $$0; next } \
+	  { print "unparsed line in " FILENAME ": " $$0 > "/dev/stderr"; bad = 1 } \
+	  END { if (bad || rows == 0) exit 1; \
+	    printf "%-6s %-9s %-7s %9s %9s %9s %9s %8s %8s\n", "path", "tile", "sum", "endpoints", "setup_SS", "hold_SS", "hold_FF", "failing", "periods"; \
+	    for (i = 1; i <= rows; i++) { key = order[i]; split(key, part, " "); \
+	      if (!((key, "setup_SS") in slack) || !((key, "hold_SS") in slack) || !((key, "hold_FF") in slack)) { print "missing corner for " key > "/dev/stderr"; exit 1 } \
+	      printf "%-6s %-9s %-7s %9d %9s %9s %9s %8d %8s\n", part[1], part[2], part[3], count[key], slack[key, "setup_SS"], slack[key, "hold_SS"], slack[key, "hold_FF"], failing[key], periods[key, "setup"] "/" periods[key, "hold"] } \
+	    print exceptions }' $^ > $@.tmp
+	grep -h '^PASS' $(ACC_BUILD)/SS/accumulators.log $(ACC_BUILD)/FF/accumulators.log >> $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# the check on a bad input: a multicycle path onto one register of tile 5's s_ier must stop it
+ACC_FAULT = $(ACC_BUILD)/cases/constraints
+
+flat-accumulators-fault: $(call acc_files,SS) $(FLAT_TILE)/lib/.unpacked scripts/flat_accumulators.tcl
+	rm -rf $(ACC_FAULT) && mkdir -p $(ACC_FAULT) && cp $(ACC_CONSTRAINTS)/*.sdc $(ACC_FAULT)/
+	echo 'set_multicycle_path -setup 2 -to [get_pins -of_objects [get_cells -hierarchical -filter "full_name =~ u_tile_5/u_accum/g_sum?4?.sum_q?39?_reg"] -filter "name == D"]' \
+		> $(ACC_FAULT)/vbs_top_fault.sdc
+	@$(call acc_run,SS,$(ACC_BUILD)/fault,$(ACC_FAULT)); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL.* on accumulator loops: vbs_top_fault.sdc set_multicycle_path u_tile_5/u_accum' $(ACC_BUILD)/fault/SS/accumulators.log; then \
+		echo "flat-accumulators-fault: the exception was found"; else echo "FAIL flat-accumulators-fault: the exception was not found"; exit 1; fi

@@ -1,4 +1,3 @@
-sta::set_thread_count 4
 suppress_msg 1212
 set started [clock seconds]
 
@@ -8,6 +7,8 @@ proc setting {name default} {
     }
     return $default
 }
+
+sta::set_thread_count [setting THREADS 4]
 
 set corner [setting CORNER SS]
 set kit_lib_dir [setting KIT_LIB_DIR build/vbs_tile/lib]
@@ -189,6 +190,11 @@ if {[llength [warnings $text]]} {
 }
 set_propagated_clock [all_clocks]
 progress "constraints $top_sdc read"
+
+# scripts/flat_accumulators.tcl reports on the loaded design itself
+if {[info exists ::flat_load_only]} {
+    return
+}
 
 # whole design
 set sides [expr {$corner eq "SS" ? {max min} : {min}}]
