@@ -142,3 +142,5 @@ clean-tile:
 -include flow/ci.mk
 -include flow/flat.mk
 -include flow/signoff.mk
+-include flow/picture.mk
+-include flow/handoff.mk

@@ -54,10 +54,13 @@ puts "clock gates moved to their registers: $gates_moved"
 detailed_placement
 
 # gated and free branches balanced level by level, and buffers every 50 um along the
-# tree's wires: left to itself the builder drove a leaf cluster 110 um away over one
-# repeater, which clocked it 60 ps after the other registers
+# tree's wires
+# the builder's obstruction handling pushed the west branch buffer out of the TSV keep-out
+# to its south-east corner, 110 um from the leaves it drives, which clocked 48 registers
+# 90 ps late; the tree is built without it and its buffers are legalized out of the
+# keep-out afterwards
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels -no_obstruction_aware \
     -distance_between_buffers 50 \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -136,4 +139,6 @@ foreach column $columns index {0 1 2 3} {
     }
 }
 global_connect
+detailed_placement
+check_placement -verbose
 write_db $out/4_0_tree.odb

@@ -23,6 +23,10 @@ top_route_2         sign-off (OPEN)          -74.9    -155.3   -76.3     215 edg
 top_trial_a         detailed route           +38.2    0        -77.9     0 edges    2     trial, grid and trees
 top_route_3         sign-off (OPEN)          +7.1     0        -54.8     0 edges    0     149,857 um2 core, 54.2%
 top_route_4         sign-off (OPEN)          +5.6     0        -67.5     0 edges    0     ECO of the above
+tile_route_2        sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     6,703 um2, 61.8%
+top_tree_base       tree stage               +13.4    0        +7.1      n/a        n/a   trees of top_route_4
+top_tree_c          tree stage               +6.0     0        +4.2      n/a        n/a   new clock structure
+top_tree_d          tree stage               +5.8     0        +5.2      n/a        n/a   clock report passes
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -31,6 +35,10 @@ The records:
   with the three stage faults met on the way.
 * ``top_route.rst``: the top's clock trees (three attempts), routing, its
   whole sign-off run and the project's own checks on it.
+* ``tile_route_2.rst``: the tile from synthesis with a register of its own
+  for every output port.
+* ``top_tree.rst``: the top's clock structure rebuilt at the tree stage
+  (``top_tree_base`` to ``top_tree_d``), judged by the clock report.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.
@@ -41,9 +49,11 @@ The records:
   ``vbs_tile`` (all three rows above), with the cell counts that size the
   tile and the derivation of its outline.
 
-``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed GDS of
-``tile_route_1`` (M2 to M5) and ``top_route_4`` (M4 to M7, with the keep-out
-as the black square in the band), drawn by ``flow/picture_gds.py``.
+``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
+``tile_route_2`` and ``top_route_4`` with the cells coloured by unit, the
+macros and tiles outlined, the keep-out hatched, the pins on the die edge
+and the upper routing layers dimmed (``make picture-units``).
+``vbs_top_small.png`` is the top's picture for the README.
 
 ``vbs_tile_place.png`` shows the placed tile of ``tile_place_106``, with
 the pins on the south edge and the M5 supply straps in dark blue. The cells

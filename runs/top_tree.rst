@@ -46,6 +46,15 @@ level balancing of gated and free branches and a buffer every 50 um along
 the tree, and aims the SRAMs 5 ps ahead of the tiles, since legalizing and
 repair clocked them 15 to 20 ps earlier than the alignment's estimate.
 
+In ``top_tree_c`` 48 free registers of ``g_feeder[4]`` and ``u_ingest``
+near x = 52 um were still clocked 90 ps after the bulk (634 ps against 520
+to 560 ps at SS). The builder's obstruction handling had pushed the west
+branch buffer out of the TSV keep-out to its south-east corner (143.9,
+159.6 um), so four leaf buffers hung on one repeater over 110 to 119 um of
+wire. ``top_tree_d`` builds the tree without obstruction handling and
+legalizes its buffers out of the keep-out afterwards. The branch buffer then
+sits at (105.9, 150.7 um), west of the keep-out, 64 um from that leaf.
+
 =================== ========= ========= ========= ========= ========= ========= ========== ==========
 run                 registers registers cfg_clk   cfg_clk   SRAMs     SRAMs     register   register
                     SS (ps)   FF (ps)   SS (ps)   FF (ps)   SS (ps)   FF (ps)   skew SS    skew FF
@@ -53,25 +62,22 @@ run                 registers registers cfg_clk   cfg_clk   SRAMs     SRAMs     
 top_tree_base       -6.5      -21.6     -42.7     -26.6     -141.4    -89.1     107.8      82.9
 top_tree_b          -11.3     -28.4     -16.7     -12.9     -39.7     -22.3     116.3      102.5
 top_tree_c          -8.7      -27.1     +0.3      -2.6      -23.3     -12.5     117.1      101.5
+top_tree_d          -5.1      -25.8     +0.3      -2.5      -23.3     -12.5     80.9       55.5
 =================== ========= ========= ========= ========= ========= ========= ========== ==========
 
 Offsets are from the tiles' register arrival (bound 30 ps), skew is over
 the top's core_clk registers (bound 100 ps). ``top_tree_a`` was judged on
-the old measure only (registers +31.7 ps, SRAMs -13.6 ps at SS). After
-repair at the tree stage ``top_tree_c`` estimates setup at +6.0 ps and hold
-at +4.2 ps, against +13.4 and +7.1 ps for ``top_tree_base``.
+the old measure only (registers +31.7 ps, SRAMs -13.6 ps at SS). The clock
+report passes at SS and FF on ``top_tree_d`` and fails on every other run.
+After repair at the tree stage ``top_tree_d`` estimates setup at +5.8 ps and
+hold at +5.2 ps, against +13.4 and +7.1 ps for ``top_tree_base``.
 
 Open
 ----
 
-Register skew stays over the bound at both corners. Its cause is one group
-of 48 free registers of ``g_feeder[4]`` and ``u_ingest`` near x = 52 um,
-clocked 90 ps after the bulk (634 ps against 520 to 560 ps at SS). The
-builder's west branch buffer is pushed out of the TSV keep-out to its
-south-east corner (143.9, 159.6 um), so four leaf buffers hang on one
-repeater over 110 to 119 um of wire. Level balancing and the 50 um buffer
-distance did not change that branch. The fix is a tree root for the west
-half outside the keep-out, or these leaves driven from the branch above.
-The 18 buffers beside far sinks in ``top_tree_base`` had hidden part of
-this (skew 107.8 ps). No run was routed with the new structure, so the
-routed figures of ``top_route_4`` still stand for the top.
+No run was routed with the new structure, so the routed figures of
+``top_route_4`` still stand for the top, and signoff's port skew (100 ps
+against 47 ps there) has not been measured on it. The keep-out blocks every
+routing layer, and the tree stage's estimate does not see the detours that
+clock wires past it take, so the routed offsets can differ from the table.
+Gates whose registers spread across the band were not cloned.
