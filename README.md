@@ -8,21 +8,23 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 1.06 GHz as eight hardened `vbs_tile` partitions and a `vbs_top` with sixteen
 64x256 SRAMs.
 
-![routed vbs_tile](runs/vbs_tile_route.png)
+![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
 The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
-`signoff run` is OPEN with one open item, the control-logic mutant score
-(run `tile_route_1`). `vbs_top` is placed, clocked and routed to GDS on the
-tile's routed views, with an ECO stage on the routed database, and its
-whole `signoff run` is OPEN with 25 groups passed (run `top_route_4`):
-setup, routing, DRC, LVS, IR drop (1.36%), equivalence and the RTL checks
-pass, while hold misses by 67.5 ps at FF on 27 endpoints, 24 pins exceed the
-slew limit, port skew is 100 ps against 47 ps, and the tile's open item
-holds the top open. Every miss stands in
-`signoff/pending` with its figure, and `runs/top_closure.rst` gives the
-causes.
-
-![routed vbs_top](runs/vbs_top_route.png)
+`signoff run` is OPEN with 27 groups passed and one open item, the
+control-logic mutant score (run `tile_route_2`). `vbs_top` is placed,
+clocked and routed to GDS on the tile's routed views of `tile_route_1`, with
+an ECO stage on the routed database, and its whole `signoff run` is OPEN with
+25 groups passed (run `top_route_4`): setup, routing, DRC, LVS, IR drop
+(1.36%), equivalence and the RTL checks pass, while hold misses by 67.5 ps at
+FF on 27 endpoints, 24 pins exceed the slew limit, port skew is 100 ps
+against 47 ps, and the tile's open item holds the top open. Since that run
+the top's clock structure has been rebuilt and the project's clock report
+passes on it at the tree stage (run `top_tree_d`), and the placement keeps
+the tile channels free and the collector's output stage against the east
+edge, but the top has not been routed again with these changes or on the
+views of `tile_route_2`. Every miss stands in `signoff/pending` with its
+figure, and `runs/top_closure.rst` and `runs/top_tree.rst` give the causes.
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
 change has been made since: `vbs_top` links the tile scan chains to
@@ -36,17 +38,22 @@ synthesis.
 |---|---|---|---|
 | tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff run` of each level, 5198772 |
 | block cycles per histogram | at most 230 | 183 | top bench `workload`, 3bf7822 |
-| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +28.0 ps (func), +2,235 ps (shift) | `tile_route_1`, f332702 |
-| tile hold slack, routed, SS and FF | at least 0 | +6.1 ps (FF), +14.0 ps (SS) | `tile_route_1`, f332702 |
-| tile cells (synthesis) | at most 56,000 | 41,999 | `tile_route_1` |
-| tile utilization | 58% | 60.7% (cells and taps over the core) | `tile_route_1` |
-| tile static IR drop | at most 1% | 0.38% (2.7 mV) | `tile_route_1` |
-| tile power (workload run, TT) | none | 17.6 mW | `tile_route_1` |
-| tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_1` |
-| tile clock skew at the registers | none | 25 ps (signoff), 28 ps late arrival at SS (own report) | `tile_route_1` |
+| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +2,280 ps (shift) | `tile_route_2`, f15d8e0 |
+| tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `tile_route_2`, f15d8e0 |
+| tile cells (synthesis) | at most 56,000, planned 42,000 | 42,299 | `tile_route_2`, f15d8e0 |
+| tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `tile_route_2` |
+| tile utilization | 58% | 61.8% (cells and taps over the core) | `tile_route_2` |
+| tile static IR drop | at most 1% | 0.40% (2.8 mV) | `tile_route_2` |
+| tile power (workload run, TT) | none | 17.6 mW | `tile_route_2` |
+| tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_2` |
+| tile clock skew at the registers | none | 30 ps (signoff) | `tile_route_2` |
+| tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` on `tile_route_2` |
 | SLVT share | at most 35% | 0.1% in the tile | `check-final-tile`, 93b527b |
 | top setup and hold, routed | at least 0 | +5.6 ps (SS setup), -65.2 ps (SS hold), -67.5 ps (FF hold, 27 endpoints) | `top_route_4`, ff2de13 |
+| top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `top_route_4` |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_4` |
+| top clock groups against the tiles' register arrival (own report, tree stage) | within 30 ps, skew at most 100 ps | -25.8 to +0.3 ps, skew 80.9 ps (SS) and 55.5 ps (FF) | `top_tree_d`, d2575f0 |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +36.8 ps setup (SS), +35.9 ps hold (FF), no exception | `flat-accumulators` on `tile_route_1` and `top_route_4`, 77663d3 |
 | top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `top_route_4`, ff2de13 |
 | top routing, DRC, LVS | clean | clean | `top_route_4`, ff2de13 |
 | block power (workload run, TT) | none | 235.9 mW | `top_route_4` |
@@ -82,7 +89,8 @@ four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the tile through global placement with its floorplan check and
 `signoff run --early`, and the top's synthesis, floorplan check and
 `signoff run --early` on its netlist, the top reading the placed tile's views.
-It closes with a line of counts.
+The steps run in three lanes side by side, each pinned to its own cores
+(`CI_CORES`, 14 by default), and the run closes with a line of counts.
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS and
 its views (one corner a session, from the routed database and its SPEF), the
@@ -94,8 +102,24 @@ port registers and flat timing). It takes several hours.
 Other targets: `make place cts route final abstract` (tile stages),
 `make place-top cts-top route-top final-top`, `make checks`,
 `make scan-flush-faults check-final-faults four-state-final-faults
-clock-report-fault` (each own check on a bad input), `make picture picture-top`.
+clock-report-fault flat-accumulators-fault` (each own check on a bad input),
+`make picture picture-top picture-units`, and `make handoff`, which writes the
+hand-off views of both routed levels (GDS, LEF, netlists with and without
+supply pins, SPEF at SS and FF, the signed-off SDC, Liberty at SS and FF) with
+a list of the files and their commit into `build/handoff`.
 
 ## Open items
 
-Misses stand in `signoff/pending` with their figures.
+Every miss stands in `signoff/pending` with its figure and cause. In short:
+
+| item | state |
+|---|---|
+| tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under the feeder and result protocols (`tb/README.rst`, Limits) |
+| top hold | -67.5 ps at FF on 27 endpoints of `top_route_4`, after the ECO's full reroute moved clock wires |
+| top slew | 24 pins over 320 ps at SS on long nets of `top_route_4` |
+| top port skew | 100 ps against 47 ps on `top_route_4` |
+| top clock structure | rebuilt, and the own clock report passes at the tree stage (`top_tree_d`); not yet routed |
+| tile channels and collector registers | fixed in the placement and passing there; the routed `top_route_4` still has 4 tie cells in a channel and its collector registers 119 to 121 um from the east edge |
+| flat timing | 37 result-path endpoints out of the tiles' output stage miss hold by 5.2 ps at FF; every accumulator loop meets |
+| levels | the top stays open while the tile's run is open |
+| top on the views of `tile_route_2` | not run; the top still reads the views of `tile_route_1` |
