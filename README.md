@@ -114,12 +114,12 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 
 | item | state |
 |---|---|
-| tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under the feeder and result protocols (`tb/README.rst`, Limits) |
+| tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | top hold | -67.5 ps at FF on 27 endpoints of `top_route_4`, after the ECO's full reroute moved clock wires |
 | top slew | 24 pins over 320 ps at SS on long nets of `top_route_4` |
 | top port skew | 100 ps against 47 ps on `top_route_4` |
 | top clock structure | rebuilt, and the own clock report passes at the tree stage (`top_tree_d`); not yet routed |
 | tile channels and collector registers | fixed in the placement and passing there; the routed `top_route_4` still has 4 tie cells in a channel and its collector registers 119 to 121 um from the east edge |
-| flat timing | 37 result-path endpoints out of the tiles' output stage miss hold by 5.2 ps at FF; every accumulator loop meets |
+| flat timing | 37 result-path endpoints out of the tiles' output stage miss hold by 5.2 ps at FF, which the top does not see because the tile's view gives only its late clock-to-output (`runs/tile_view_hold.rst`); every accumulator loop meets |
 | levels | the top stays open while the tile's run is open |
 | top on the views of `tile_route_2` | not run; the top still reads the views of `tile_route_1` |
