@@ -15,7 +15,7 @@ signoff-tile: final abstract
 signoff-top: final-top signoff-tile
 	signoff run signoff/vbs_top.toml -j $(SIGNOFF_JOBS) --record || echo "vbs_top: signoff run failed" >> build/signoff/failed
 
-OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-timing
+OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-timing flat-accumulators
 
 own-checks: final-top
 	for check in $(OWN_CHECKS); do \
