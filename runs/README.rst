@@ -27,6 +27,7 @@ tile_route_2        sign-off (OPEN)          +26.8    0        +3.2      0 edges
 top_tree_base       tree stage               +13.4    0        +7.1      n/a        n/a   trees of top_route_4
 top_tree_c          tree stage               +6.0     0        +4.2      n/a        n/a   new clock structure
 top_tree_d          tree stage               +5.8     0        +5.2      n/a        n/a   clock report passes
+top_route_5         global route             +5.3     0        -21.6     215 edges  n/a   on tile_route_2, new trees
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -39,6 +40,8 @@ The records:
   for every output port.
 * ``top_tree.rst``: the top's clock structure rebuilt at the tree stage
   (``top_tree_base`` to ``top_tree_d``), judged by the clock report.
+* ``top_route_5.rst``: the top on the views of ``tile_route_2`` with the new
+  placement steps and clock structure, to global routing.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.

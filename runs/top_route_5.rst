@@ -1,0 +1,57 @@
+Top on the tile of tile_route_2 with the new clock structure
+============================================================
+
+The whole top was taken again from synthesis on the views of
+``tile_route_2``, with the placement of commit 8661b28 and the clock
+structure of commit d2575f0 (run ``top_route_5``, 8 threads). At the time of
+this record it had reached global routing. Detailed routing, the ECO stage
+and sign-off were still to run, so no routed or sign-off figure of this run
+stands here.
+
+Placement
+---------
+
+Synthesis and the floorplan repeat ``top_route_4`` (460.24 x 333.72 um, the
+height set by the keep-out clearance above the lower SRAM row). Placement
+moved 72 logic and tie cells out of the tile channels and all 73 registers of
+the collector's output stage to 100 um from the east edge, and ended with a
+setup slack of +7.0 ps at SS.
+
+Clock trees
+-----------
+
+The 20 clock gates moved to the centre of their registers before the tree,
+17 sinks lie more than 30 um from their driver and got no buffer, and the
+SRAM branch was delayed by ten buffers at its root. The clock report on the
+repaired tree stage, with clock wires estimated on M5:
+
+======================== ========== ==========
+group                    SS         FF
+======================== ========== ==========
+core_clk registers       -5.0 ps    -25.9 ps
+cfg_clk registers        +0.3 ps    -2.4 ps
+SRAM clock pins          -22.8 ps   -11.9 ps
+register skew            87.2 ps    59.6 ps
+verdict                  PASS       PASS
+======================== ========== ==========
+
+Offsets are from the tiles' late register arrival (552.7 ps at SS, 343.2 ps
+at FF). Repair at the tree stage inserted 4,195 hold buffers and ended at
++10.0 ps setup and +3.5 ps hold on the placement estimate.
+
+Global route
+------------
+
+The first global route found no overflow. Setup was +3.5 ps and hold
+-71.3 ps on the global routes, at ``u_result_stage_1.data_q[60]`` among 312
+endpoints. Repair inserted 95 buffers for slew, 5 for setup and 37 for hold,
+which it judged met with its 10 ps margin. The final full global route then
+left 215 edges of overflow (165 on M6, 31 on M4, 19 on M5; at most three
+tracks on one edge), and read hold at -21.6 ps and setup at +5.3 ps on its
+new routes. Its congestion report names three gcells of one track each at
+about (167.0 to 168.7, 217.2 um), just beyond the keep-out's north-east
+corner; the other overflowed edges were not located.
+
+Detailed routing was started on this database although it is not free of
+overflow, since no edge is over by more than three tracks. Its outcome, the
+ECO and the sign-off run belong to the next record.

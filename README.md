@@ -22,8 +22,10 @@ against 47 ps, and the tile's open item holds the top open. Since that run
 the top's clock structure has been rebuilt and the project's clock report
 passes on it at the tree stage (run `top_tree_d`), and the placement keeps
 the tile channels free and the collector's output stage against the east
-edge, but the top has not been routed again with these changes or on the
-views of `tile_route_2`. Every miss stands in `signoff/pending` with its
+edge. The top on the views of `tile_route_2` with these changes
+(`top_route_5`) has reached global routing, where the clock report passes at
+the tree stage and hold reads -21.6 ps; it has not been routed or signed
+off yet. Every miss stands in `signoff/pending` with its
 figure, and `runs/top_closure.rst` and `runs/top_tree.rst` give the causes.
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
@@ -122,4 +124,4 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 | tile channels and collector registers | fixed in the placement and passing there; the routed `top_route_4` still has 4 tie cells in a channel and its collector registers 119 to 121 um from the east edge |
 | flat timing | 37 result-path endpoints out of the tiles' output stage miss hold by 5.2 ps at FF, which the top does not see because the tile's view gives only its late clock-to-output (`runs/tile_view_hold.rst`); every accumulator loop meets |
 | levels | the top stays open while the tile's run is open |
-| top on the views of `tile_route_2` | not run; the top still reads the views of `tile_route_1` |
+| top on the views of `tile_route_2` | `top_route_5` at global routing (215 overflow edges, hold -21.6 ps); the signed-off figures above still come from `top_route_4` on the views of `tile_route_1` |
