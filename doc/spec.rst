@@ -800,37 +800,43 @@ as well, so that the registered boundary needs few hold buffers and the
 tile's 60% rule holds in both directions. Each of ``core_clk`` and
 ``cfg_clk`` is built in four steps:
 
-1. The tile and SRAM clock pins are taken off the net, and the tree builder
-   makes the register tree over the top's registers and clock gates. A
-   sink more than 30 um from its driving buffer gets a ``BUFx8`` of its own
-   beside it (19 in ``top_route_3``).
+1. Each clock gate is placed at the centre of the registers it clocks. The
+   tile and SRAM clock pins are taken off the net, and the tree builder
+   makes the register tree over the top's registers and clock gates, with
+   gated and free branches balanced level by level and a buffer at least
+   every 50 um. The tree is built without the builder's obstruction
+   handling and its buffers are legalized out of the TSV keep-out
+   afterwards, because that handling pushed a branch buffer to the
+   keep-out's corner, 110 um from its leaves. No buffer is added after the
+   tree.
 2. The tiles hang on an H-tree of ``BUFx12f``, with a root and two half
    buffers on a trunk, a buffer for each column and a leaf buffer at each
    tile clock pin. Where the tree's middle falls on the keep-out, the trunk runs
    2 um south of it.
-3. A chain of ``BUFx12f`` at the clock port, ahead of every load except the
-   tile branch, delays the top's registers until their mean arrival, taken
-   midway between early and late, reaches the target. The target is the
-   mean arrival at the tile clock pins plus the tile view's clock tree
-   path (the mean of min and max), and a buffer adds about 18 ps.
+3. The later of the two ``core_clk`` groups sets the target. Where the top's
+   registers arrive after the tiles, a chain of ``BUFx12f`` ahead of the
+   tile root delays the tiles; otherwise a chain at the clock port, ahead
+   of every load except the tile branch, delays the registers. The target
+   is the late arrival at the tile clock pins plus the tile view's maximum
+   clock tree path, each group is judged by its late arrival, and a buffer
+   adds about 18 ps.
 4. The sixteen SRAM clock pins hang on an H-tree of their own, four columns
-   of four, with its trunk placed as in step 2. It is tapped from the
-   ``core_clk`` chain at the buffer that clocks the SRAMs about 40 ps ahead
-   of the target, so that the write inputs need little hold repair and the
-   read data starts early.
+   of four, with its trunk placed as in step 2 and a delay chain at its own
+   root. The chain is aimed 5 ps ahead of the target, which after
+   legalizing and repair clocks the SRAMs 12 to 23 ps ahead, so that the
+   write inputs need little hold repair and the read data starts early.
 
-The alignment estimates clock wires on M7. On the routed ``top_route_1``
-that estimate came within 16 ps of the extracted mean arrival of every
-group, where an estimate on M5 read the tile pins 50 ps late. The clock
-port nets carry no double-spacing rule, because their pins sit one track
-from their neighbours.
+The alignment estimates clock wires on M5. On ``top_route_4`` the tree
+stage's M5 estimate put the registers and SRAMs within 5 ps of the offsets
+from the tiles that the extracted top showed, where M7 read them 27 and
+32 ps early. The clock port nets carry no double-spacing rule, because their
+pins sit one track from their neighbours.
 
 The project's clock report holds the mean arrival of the top's
 ``core_clk`` registers, ``cfg_clk`` registers and SRAM clock pins within
-30 ps of the tiles' mean register arrival, and the spread of each register
-group within 100 ps. Note that an SRAM branch 40 ps ahead, as step 4 aims,
-would miss that check by 10 ps. The sign-off run holds the skew at the port
-registers within 47 ps.
+30 ps of the tiles' mean register arrival, all by late arrival, and the
+spread of each register group within 100 ps. The sign-off run holds the
+skew at the port registers within 47 ps.
 
 .. list-table:: Clocks of vbs_top at SS (``top_route_4``)
    :header-rows: 1
@@ -857,8 +863,29 @@ registers within 47 ps.
      - 463 ps
      -
 
-The SRAM branch is tapped at the end of a chain of three buffers, which is
-why the SRAMs are clocked so early. These figures are open items.
+These figures come from the clock structure that ``top_route_4`` was built
+with, whose SRAM branch was tapped at the end of a chain of three buffers.
+The structure above was measured on the tree stage of ``top_route_5``,
+before routing:
+
+.. list-table:: Clocks of vbs_top at the tree stage (``top_route_5``)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk`` registers from the tiles' register arrival
+     - -5.0 ps
+     - -25.9 ps
+   * - ``cfg_clk`` registers from the tiles' register arrival
+     - +0.3 ps
+     - -2.4 ps
+   * - SRAM clock pins from the tiles' register arrival
+     - -22.8 ps
+     - -11.9 ps
+   * - spread of the ``core_clk`` registers
+     - 87.2 ps
+     - 59.6 ps
 
 In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
 rising edges aligned as in ``func``, and ``scan_en`` is held high for the
