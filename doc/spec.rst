@@ -1095,7 +1095,7 @@ extracted from the routed database.
 
 Port budgets count from the clock's mean arrival at the level's registers,
 not from the clock port, once the tree is built. The sign-off command's
-constraint helper picks the register clock pin nearest that mean as the
+constraint procedure picks the register clock pin nearest that mean as the
 reference.
 
 .. list-table:: Port budgets of vbs_top
