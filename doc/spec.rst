@@ -1148,7 +1148,23 @@ tiles' register arrival. A path from a top register or SRAM must reach a
 tile input pin within 565.8 ps of the clock edge at the tile's registers.
 A tile output leaves its pin within 377.2 ps, so the top has 565.8 ps, less
 uncertainty, from the pin to its capturing register. Flat timing across
-both levels confirms the rule.
+both levels checks the rule.
+
+The top's flow times the tiles on their Liberty views, and sign-off times
+them flat. ``write_timing_model`` gives each clocked output arc of the view
+one table, the tile's late path without derates, and the top reads that
+table for early analysis too. The flow therefore scales the view's cell
+delays for early analysis by the constraints' early derate (0.95) times the
+smallest ratio of early to late arrival at any tile output, which the view
+stage measures without derates at each corner and writes beside the view.
+On the ``tile_route_2`` database the ratios are 0.919 at SS, 0.925 at TT
+and 0.931 at FF, all at ``res_valid`` (the ``res_data`` outputs lie at 0.937
+and 0.947 at SS and FF), which gives the top an early derate of 0.873 on the
+tile views with SS and FF loaded. On the path from ``u_tile_0`` ``res_data[6]``
+into ``u_result_stage_0`` at FF this reads the data 6.4 ps earlier than
+flat timing, where the unscaled view read it 8.5 ps later (computed from the
+path's rows in the record ``tile_view_hold``, not run). Sign-off needs no
+such scaling.
 
 The feeder path is the top's critical path. It runs from the SRAM clock
 through the read, the 256-to-32 select in the pair channel and at most

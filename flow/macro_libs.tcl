@@ -18,3 +18,31 @@ foreach c $corners {
         read_liberty $tile_lib
     }
 }
+
+# the tile view's clocked output arcs are the tile's late paths without derates (see the
+# abstract stage); for early analysis the flow scales them by the constraints' early cell
+# derate times the smallest early-to-late ratio of the loaded corners, written beside each
+# view, so that hold repair at the top sees the tile's early clock-to-output
+set constraints_early_cell_derate 0.95
+set tile_early_ratio 1.0
+foreach c $corners {
+    set early_file [string map [list _SS.lib _$c.early] $::env(TILE_LIB)]
+    set handle [open $early_file]
+    set r [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $r] || $r <= 0.5 || $r > 1.0} {
+        error "$early_file: no ratio between 0.5 and 1 ($r)"
+    }
+    set tile_early_ratio [expr {min($tile_early_ratio, $r)}]
+}
+set tile_early_derate [expr {$constraints_early_cell_derate * $tile_early_ratio}]
+rename read_constraints read_constraints_sdc
+proc read_constraints {file} {
+    read_constraints_sdc $file
+    set cells [get_lib_cells -quiet */vbs_tile]
+    if {[llength $cells] == 0} {
+        error "no vbs_tile view loaded"
+    }
+    set_timing_derate -early $::tile_early_derate -cell_delay $cells
+    puts "tile view: early cell derate [format %.4f $::tile_early_derate]"
+}
