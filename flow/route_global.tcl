@@ -40,7 +40,12 @@ report_worst_slack -min
 # repair on the global routes; low Vt for electrical repair, super-low Vt free for setup
 set_dont_use $barred_cells
 set_dont_use *_ASAP7_75t_SL
-repair_design
+# a margin on slew and capacitance, where set, leaves room for detours of the detailed route
+set margin_args {}
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+    set margin_args [list -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)]
+}
+repair_design {*}$margin_args
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $barred_cells
 global_route -start_incremental
