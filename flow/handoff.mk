@@ -102,10 +102,20 @@ $(TOP_OUT)/vbs_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(TOP_OUT)/vbs_top_%.spef $
 
 $(foreach sdc,$(TOP_SDC),$(eval $(TOP_OUT)/$(notdir $(sdc)): $(sdc) ; $$(handoff_copy)))
 
+# the sustained workload as the sign-off benches of both levels measured it
+SIGNOFF_REPORTS ?= build/signoff
+workload_figures = python3 -c 'import json, sys; \
+	figures = [("vbs_tile", "bench_cycles_per_histogram", "tile cycles per histogram, tile bench"), \
+	           ("vbs_top", "bench_cycles_per_histogram", "tile cycles per histogram, top bench"), \
+	           ("vbs_top", "bench_block_cycles_per_histogram", "block cycles per histogram, top bench")]; \
+	[print("%s: %d (signoff run of %s)" % (text, json.load(open("$(SIGNOFF_REPORTS)/%s/report.json" % level))["figures"][name], level)) \
+	 for level, name, text in figures]'
+
 # the list of files with the run and the commit they came from
 $(HANDOFF_DIR)/MANIFEST.txt: $(TOP_FILES) $(TILE_FILES)
 	commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- || commit=$$commit-dirty; } && \
 	{ echo "run $(RUN_NAME)"; echo "commit $$commit"; echo; \
+	  echo "sustained workload"; $(workload_figures) && echo && \
 	  cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^); } > $@.tmp && mv $@.tmp $@
 	cat $@
 
