@@ -1,5 +1,6 @@
 # hold and slew ECO on the routed top, on its extracted parasitics; the new cells are placed
-# among the fixed ones and the top is routed again from its global routes
+# among the fixed ones; every signal net is routed again, the untouched ones on their
+# earlier guides
 source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] macro_libs.tcl]
 set out $::env(OUT_DIR)
@@ -27,9 +28,26 @@ report_worst_slack -min
 
 # fill and decap leave room for the new cells
 set before [dict create]
+set origin [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set origin [$inst getName] [$inst getOrigin]
 }
+set net_terms [dict create]
+set clock_wires [dict create]
+foreach net [$block getNets] {
+    dict set net_terms [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_wires [$net getName] [[$net getWire] getLength]
+    }
+}
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+read_guides $out/5_1_route.guide
+global_route -start_incremental
 remove_fillers
 foreach inst [$block getInsts] {
     if {[string match DECAP* [[$inst getMaster] getName]]} {
@@ -42,6 +60,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+# setup on the extracted routes can read below the global route's estimate; super-low Vt
+# is free for it, as at global routing
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -repair_tns 100 -setup_margin 5
+set_dont_use *_ASAP7_75t_SL
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
 }
@@ -68,33 +91,125 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every signal wire is routed again from new global routes, since the router's incremental
-# mode on this database rerouted every net against the old wires
+# the nets whose pins changed or moved get new guides from an incremental global route
+# over the routed database
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
+    if {!$moved} {
+        lassign [dict get $origin $name] x y
+        lassign [$inst getOrigin] nx ny
+        set moved [expr {$x != $nx || $y != $ny}]
+    }
+    if {$moved} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+# nets that gained or lost a pin, removed buffers' nets among them
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $net_terms $name] || [dict get $net_terms $name] != $terms} {
+        dict set touched $name $net
+    }
+}
+set clock_touched 0
+foreach net [dict values $touched] {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_touched
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
+puts "eco: [dict size $touched] nets touched, $clock_touched of them clock nets, get new guides"
+global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt -verbose
+
+# The detailed router does not keep a routed net's wires once it routes around them: with
+# the untouched nets' wires kept, with or without their guides, its first iteration on this
+# database counted over 600,000 markers on those nets, and with the untouched clock nets'
+# wires kept as fixed shapes it stopped on 25 of them (DRT-0206, connectivity broken).
+# So every signal net is routed again on its guides: the untouched ones, clock nets among
+# them, on their guides from the global routing before the detailed route, the touched
+# ones on new ones.
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
 }
-pin_access
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
-    -congestion_report_file $reports/5_4_congestion.rpt -verbose
-repair_antennas -iterations 5 -ratio_margin 20
+puts "eco: $rerouted more routed nets are routed again on their earlier guides"
+set handle [open $out/5_4_eco_touched.txt w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+write_db $out/5_4_eco_grt.odb
+
+# the detailed router may stop on a pin without an access point (DRT-1231) on a net that
+# was not touched: that net's wires go too, and the route is run again
 set route_args [list -output_drc $reports/5_4_route_drc.rpt -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
-detailed_route {*}$route_args
+proc route_again {route_args block} {
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        puts "eco: detailed route stopped: $message"
+        set names [regexp -all -inline {[^ \t]+/[^ \t/]+} $message]
+        set destroyed 0
+        foreach pin $names {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                incr destroyed
+            }
+        }
+        if {!$destroyed} {
+            error "eco: detailed route stopped and names no routed net: $message"
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+    }
+    error "eco: detailed route did not finish after $attempt attempts"
+}
+route_again $route_args $block
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_again $route_args $block
     incr rounds
 }
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
+
+# the clock wires as routed: none may have changed
+set changed_clock 0
+set length_before 0
+set length_after 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [dict exists $clock_wires [$net getName]]} {
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+        set length_before [expr {$length_before + [dict get $clock_wires [$net getName]]}]
+        set length_after [expr {$length_after + $length}]
+        if {$length != [dict get $clock_wires [$net getName]]} {
+            incr changed_clock
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "eco: %d of %d clock nets changed length, %.1f um before and %.1f um after" $changed_clock \
+    [dict size $clock_wires] [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 
 # fill again
 set fillers {}

@@ -5,8 +5,7 @@ The whole top was taken again from synthesis on the views of
 ``tile_route_2``, with the placement of commit 8661b28 and the clock
 structure of commit d2575f0 (run ``top_route_5``, 8 threads). At the time of
 this record it had reached global routing. Detailed routing, the ECO stage
-and sign-off were still to run, so no routed or sign-off figure of this run
-stands here.
+and sign-off followed, with the changes to the ECO stage described below.
 
 Placement
 ---------
@@ -53,5 +52,48 @@ about (167.0 to 168.7, 217.2 um), just beyond the keep-out's north-east
 corner; the other overflowed edges were not located.
 
 Detailed routing was started on this database although it is not free of
-overflow, since no edge is over by more than three tracks. Its outcome, the
-ECO and the sign-off run belong to the next record.
+overflow, since no edge is over by more than three tracks.
+
+Detailed route
+--------------
+
+The detailed route (commit 9cb993b, 8 threads, about 45 minutes beside other
+runs) began with 14,454 markers in its first iteration and ended with none
+after its tenth (263 after the fourth, 42 after the seventh, one after the
+ninth). The antenna check found no violation, so no repair round followed.
+
+ECO on the routed database
+--------------------------
+
+Extracted from the routed and filled database, with the tile views' early
+cell delays scaled by 0.873 (commit f92a2f4), the top read setup -8.10 ps
+at SS on seven endpoints, all ``u_ingest.start_q`` registers behind
+``s_axis_tvalid`` (their clock 91 ps ahead of the ports' reference
+register), and hold -16.44 ps on 613 endpoints (worst
+``u_regs.rdata_q[4]``, then the result stage and the shift paths into the
+feeders). The ECO stage first repaired slew (42 buffers), then setup (one
+cell changed to super-low Vt, +6.9 ps) and then hold (129 buffers, +10.0 ps at
+its margin), and placed the new cells among the locked ones. 1,812 nets
+gained or lost a pin or had a cell moved, none of them a clock net.
+
+Three ways of routing these changes were tried:
+
+1. The changed nets' wires removed, new guides for them from an incremental
+   global route, and every other net keeping its wires and guides. The
+   detailed router's first iteration counted 629,000 markers at 30%, on
+   untouched nets such as ``_01657_`` (a three-pin net of
+   ``u_result_stage_1``). Stopped.
+2. As 1, with the untouched nets' guides removed: the same 629,000 markers at
+   30%. Stopped. The router evidently does not keep a routed net's wires
+   when it routes around them; the mechanism inside it was not found.
+3. As 2, but only the untouched clock nets (433) keeping their wires, marked
+   fixed and without guides, and every other signal net routed again on its
+   guides, the untouched ones on the guides of the global route before the
+   detailed route. The first iteration ran normally (3,904 markers at 20%)
+   but ended with DRT-0206: the connectivity of 25 of the fixed clock nets
+   was broken.
+
+The stage now routes every signal net again on its guides, clock nets
+included, the untouched ones on their earlier guides and the changed ones on
+new guides, and reports how many clock nets changed length. The figures of
+that run follow.
