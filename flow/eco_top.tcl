@@ -38,7 +38,7 @@ set clock_wires [dict create]
 foreach net [$block getNets] {
     dict set net_terms [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        dict set clock_wires [$net getName] [[$net getWire] getLength]
+        dict set clock_wires [$net getName] [list [[$net getWire] count] [[$net getWire] length]]
     }
 }
 set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
@@ -152,73 +152,9 @@ puts "eco: $rerouted more routed nets are routed again on their earlier guides"
 set handle [open $out/5_4_eco_touched.txt w]
 puts $handle [join [dict keys $touched] \n]
 close $handle
+set handle [open $out/5_4_eco_clock_wires.txt w]
+dict for {name signature} $clock_wires {
+    puts $handle [list $name {*}$signature]
+}
+close $handle
 write_db $out/5_4_eco_grt.odb
-
-# the detailed router may stop on a pin without an access point (DRT-1231) on a net that
-# was not touched: that net's wires go too, and the route is run again
-set route_args [list -output_drc $reports/5_4_route_drc.rpt -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
-proc route_again {route_args block} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
-            return
-        }
-        puts "eco: detailed route stopped: $message"
-        set names [regexp -all -inline {[^ \t]+/[^ \t/]+} $message]
-        set destroyed 0
-        foreach pin $names {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                incr destroyed
-            }
-        }
-        if {!$destroyed} {
-            error "eco: detailed route stopped and names no routed net: $message"
-        }
-        global_route -start_incremental
-        global_route -end_incremental
-    }
-    error "eco: detailed route did not finish after $attempt attempts"
-}
-route_again $route_args $block
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    route_again $route_args $block
-    incr rounds
-}
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
-
-# the clock wires as routed: none may have changed
-set changed_clock 0
-set length_before 0
-set length_after 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [dict exists $clock_wires [$net getName]]} {
-        set wire [$net getWire]
-        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-        set length_before [expr {$length_before + [dict get $clock_wires [$net getName]]}]
-        set length_after [expr {$length_after + $length}]
-        if {$length != [dict get $clock_wires [$net getName]]} {
-            incr changed_clock
-        }
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-puts [format "eco: %d of %d clock nets changed length, %.1f um before and %.1f um after" $changed_clock \
-    [dict size $clock_wires] [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
-
-# fill again
-set fillers {}
-foreach vt {L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-write_db $out/5_4_eco.odb

@@ -120,9 +120,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/route_detail.tcl
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/fill.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/fill.tcl,5_3_fill)
 
-# hold and slew repair on the routed database's own extraction, then routed again
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_top.tcl,5_4_eco)
+# slew, setup and hold repair on the routed database's own extraction, with new guides for
+# the changed nets, then every signal net routed again on its guides
+$(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/final.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_4_eco openroad -no_init -exit flow/final.tcl,6_final)
