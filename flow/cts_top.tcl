@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
 # a gate that placement left far from the registers it clocks puts a long unbalanced wire
 # below the tree, so each gate moves to the centre of its registers before the tree is built
 set gates_moved 0
+set stage_gates {}
+set east_stage [expr {[[$block getDieArea] xMax] - 100 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -47,7 +49,18 @@ foreach inst [$block getInsts] {
         incr count
     }
     if {!$count} continue
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set x [expr {$sum_x / $count}]
+    # a gate that placement put into the collector's output stage, against the east edge,
+    # stays within 100 um of that edge (the output-stage rule counts the gates that
+    # m_axis_tready reaches as registers)
+    lassign [$inst getLocation] old_x old_y
+    if {$old_x >= $east_stage - 2 * [$block getDbUnitsPerMicron]} {
+        lappend stage_gates $inst
+        if {$x < $east_stage} {
+            set x $east_stage
+        }
+    }
+    $inst setLocation $x [expr {$sum_y / $count}]
     incr gates_moved
 }
 puts "clock gates moved to their registers: $gates_moved"
@@ -66,6 +79,15 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # sinks far from their driving buffer, reported only
+# the tree builder moves clock gates too: the output stage's gates go back east
+foreach inst $stage_gates {
+    lassign [$inst getLocation] x y
+    if {$x < $east_stage} {
+        $inst setLocation $east_stage $y
+    }
+}
+puts "output-stage clock gates kept within 100 um of the east edge: [llength $stage_gates]"
+
 set limit [expr {30 * [$block getDbUnitsPerMicron]}]
 set far_sinks 0
 foreach inst [$block getInsts] {
