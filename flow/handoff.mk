@@ -116,7 +116,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(TOP_FILES) $(TILE_FILES)
 	commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- || commit=$$commit-dirty; } && \
 	{ echo "run $(RUN_NAME)"; echo "commit $$commit"; echo; \
 	  echo "sustained workload"; $(workload_figures) && echo && \
-	  cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^); } > $@.tmp && mv $@.tmp $@
+	  (cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^)); } > $@.tmp && mv $@.tmp $@
 	cat $@
 
 endif
