@@ -10,23 +10,28 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. `vbs_tile` is routed to GDS and its whole
-`signoff run` is OPEN with 27 groups passed and one open item, the
-control-logic mutant score (run `tile_route_2`). `vbs_top` is placed,
-clocked and routed to GDS on the tile's routed views of `tile_route_1`, with
-an ECO stage on the routed database, and its whole `signoff run` is OPEN with
-25 groups passed (run `top_route_4`): setup, routing, DRC, LVS, IR drop
-(1.36%), equivalence and the RTL checks pass, while hold misses by 67.5 ps at
-FF on 27 endpoints, 24 pins exceed the slew limit, port skew is 100 ps
-against 47 ps, and the tile's open item holds the top open. Since that run
-the top's clock structure has been rebuilt and the project's clock report
-passes on it at the tree stage (run `top_tree_d`), and the placement keeps
-the tile channels free and the collector's output stage against the east
-edge. The top on the views of `tile_route_2` with these changes
-(`top_route_5`) has reached global routing, where the clock report passes at
-the tree stage and hold reads -21.6 ps; it has not been routed or signed
-off yet. Every miss stands in `signoff/pending` with its
-figure, and `runs/top_closure.rst` and `runs/top_tree.rst` give the causes.
+The design is **not signed off**. Release 1.0 is commit 9cb993b (tag
+`v1.0`), built from a clean checkout by one `make signoff`
+(`runs/release_1_0.rst`). At that release `vbs_tile` is routed to GDS and
+its whole `signoff run` is OPEN with 26 groups passed and one open item, the
+control-logic mutant score; its layout repeats `tile_route_2` exactly.
+`vbs_top` is routed to GDS on those views and its `signoff run` FAILs on
+routing and LVS (14 rule markers and 3 shorts in one spot among
+`u_ingest`'s north data nets), with setup -82.0 ps at SS, hold -37.7 ps at
+FF, 35 pins over the slew limit and port skew 77.0 ps against 47 ps. All of
+these come from the release's ECO stage, which routed every net again from
+a new global route after its repair; the other 19 groups pass, among them
+IR drop, equivalence, the benches, coverage and gate-level simulation.
+`signoff run --release` fails on both levels, as it must with open items.
+
+Since the release the ECO stage repairs setup too and routes every net
+again on its earlier guides, the top's flow reads the tiles' views with
+their early clock-to-output scaled for hold, global routing repairs slew
+with a 20% margin, and the tree stage keeps the collector's output-stage
+clock gates against the east edge. The top run with the new ECO
+(`top_route_5`) is recorded in `runs/top_route_5.rst`. Every miss stands in
+`signoff/pending` with its figure, and `runs/top_closure.rst` and
+`runs/top_tree.rst` give the causes.
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
 change has been made since: `vbs_top` links the tile scan chains to
@@ -38,27 +43,27 @@ synthesis.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff run` of each level, 5198772 |
-| block cycles per histogram | at most 230 | 183 | top bench `workload`, 3bf7822 |
-| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +2,280 ps (shift) | `tile_route_2`, f15d8e0 |
-| tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `tile_route_2`, f15d8e0 |
-| tile cells (synthesis) | at most 56,000, planned 42,000 | 42,299 | `tile_route_2`, f15d8e0 |
-| tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `tile_route_2` |
-| tile utilization | 58% | 61.8% (cells and taps over the core) | `tile_route_2` |
-| tile static IR drop | at most 1% | 0.40% (2.8 mV) | `tile_route_2` |
-| tile power (workload run, TT) | none | 17.6 mW | `tile_route_2` |
-| tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `tile_route_2` |
-| tile clock skew at the registers | none | 30 ps (signoff) | `tile_route_2` |
-| tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` on `tile_route_2` |
-| SLVT share | at most 35% | 0.1% in the tile | `check-final-tile`, 93b527b |
-| top setup and hold, routed | at least 0 | +5.6 ps (SS setup), -65.2 ps (SS hold), -67.5 ps (FF hold, 27 endpoints) | `top_route_4`, ff2de13 |
-| top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `top_route_4` |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 54.2% | `check-final-top` on `top_route_4` |
-| top clock groups against the tiles' register arrival (own report, tree stage) | within 30 ps, skew at most 100 ps | -25.8 to +0.3 ps, skew 80.9 ps (SS) and 55.5 ps (FF) | `top_tree_d`, d2575f0 |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +36.8 ps setup (SS), +35.9 ps hold (FF), no exception | `flat-accumulators` on `tile_route_1` and `top_route_4`, 77663d3 |
-| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `top_route_4`, ff2de13 |
-| top routing, DRC, LVS | clean | clean | `top_route_4`, ff2de13 |
-| block power (workload run, TT) | none | 235.9 mW | `top_route_4` |
+| tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff run` of each level in `release_1_0`, 9cb993b |
+| block cycles per histogram | at most 230 | 183 | top bench `workload` in `release_1_0`, 9cb993b |
+| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +2,280 ps (shift) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile cells (synthesis) | at most 56,000, planned 42,000 | 42,299 | `release_1_0`, 9cb993b |
+| tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile utilization | 58% | 61.8% (cells and taps over the core) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile static IR drop | at most 1% | 0.40% (2.8 mV) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile power (workload run, TT) | none | 17.6 mW | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile clock skew at the registers | none | 30 ps (signoff) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
+| tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_0`, 9cb993b |
+| SLVT share | at most 35% | 0.1% in the tile, 0.1% in the block | `check-final` in `release_1_0`, 9cb993b |
+| top setup and hold, routed | at least 0 | -82.0 ps (SS setup, 20 endpoints), -19.2 ps (SS hold), -37.7 ps (FF hold, 252 endpoints) | `release_1_0`, 9cb993b |
+| top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_0`, 9cb993b |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_0`, 9cb993b |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | routed: -18.1 to +30.0 ps, skew 125.5 ps at SS (`release_1_0`, 9cb993b); tree stage: -25.8 to +0.3 ps, skew 80.9 ps (SS) and 55.5 ps (FF) (`top_tree_d`, d2575f0) | as given |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_0`, 9cb993b |
+| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `release_1_0`, 9cb993b |
+| top routing, DRC, LVS | clean | 14 routing markers, 9 DRC markers and 3 shorts in one spot near (209.6, 196.1) um | `release_1_0`, 9cb993b |
+| block power (workload run, TT) | none | 235.8 mW | `release_1_0`, 9cb993b |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
@@ -117,11 +122,11 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 | item | state |
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
-| top hold | -67.5 ps at FF on 27 endpoints of `top_route_4`, after the ECO's full reroute moved clock wires |
-| top slew | 24 pins over 320 ps at SS on long nets of `top_route_4` |
-| top port skew | 100 ps against 47 ps on `top_route_4` |
-| top clock structure | rebuilt, and the own clock report passes at the tree stage (`top_tree_d`); not yet routed |
-| tile channels and collector registers | fixed in the placement and passing there; the routed `top_route_4` still has 4 tie cells in a channel and its collector registers 119 to 121 um from the east edge |
-| flat timing | 37 result-path endpoints out of the tiles' output stage miss hold by 5.2 ps at FF, which the top does not see because the tile's view gives only its late clock-to-output (`runs/tile_view_hold.rst`); every accumulator loop meets |
+| top routing, DRC and LVS | the release 1.0 ECO stage left 14 routing markers, 9 DRC markers and 3 shorts in one spot among `u_ingest`'s north data nets (its detailed route ended with 35 markers) |
+| top setup and hold | -82.0 ps setup at SS and -37.7 ps hold at FF (252 endpoints) in release 1.0, after its ECO routed every net from a new global route; the ECO has since been replaced (`top_route_5`) |
+| top slew | 35 pins over 320 ps at SS in release 1.0 (worst 425 ps), on long nets that the same route lengthened |
+| top port skew | 77.0 ps against 47 ps on one port register in release 1.0 |
+| top clock spread | the core_clk registers spread over 125.5 ps at SS on the routed release 1.0 top against 100 ps, where the tree stage had 87.2 ps |
+| collector output stage | one clock gate that `m_axis_tready` reaches lies 118.0 um from the east edge against 115 um in release 1.0, moved there by the tree builder; fixed at the tree stage since, not yet routed |
+| flat timing | setup -91.4 ps and hold -18.7 ps at SS across both levels in release 1.0; every accumulator loop meets |
 | levels | the top stays open while the tile's run is open |
-| top on the views of `tile_route_2` | `top_route_5` at global routing (215 overflow edges, hold -21.6 ps); the signed-off figures above still come from `top_route_4` on the views of `tile_route_1` |
