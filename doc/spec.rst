@@ -1210,33 +1210,29 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - value
      - run
    * - tile setup, ``func``, SS
-     - +28.0 ps
-     - ``tile_route_1``
+     - +26.8 ps
+     - ``release_1_0`` (as ``tile_route_2``)
    * - tile setup, ``shift``, SS
-     - +2,235 ps
-     - ``tile_route_1``
+     - +2,280 ps
+     - ``tile_route_2``
    * - tile hold, SS and FF
-     - +14.0 ps and +6.1 ps
-     - ``tile_route_1``
+     - +14.4 ps and +3.2 ps
+     - ``release_1_0`` (as ``tile_route_2``)
    * - accumulator loop, placed tile, SS
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +5.6 ps
-     - ``top_route_4``
+     - -82.0 ps on 20 endpoints
+     - ``release_1_0``
    * - top hold, SS, TT and FF (estimate)
-     - -65.2, -68.2 and -67.5 ps (27 endpoints at FF)
-     - ``top_route_4``
-   * - flat setup, SS (estimate)
-     - +9.8 ps
-     - ``top_route_4``
-   * - flat hold, FF (estimate)
-     - -67.5 ps on 64 endpoints, 37 of them from the tiles' output stage
-       into the result stages (-5.2 ps)
-     - ``top_route_4``
+     - -19.2, -22.5 and -37.7 ps (252 endpoints at FF)
+     - ``release_1_0``
+   * - flat setup and hold, SS (estimate)
+     - -91.4 ps (22 endpoints) and -18.7 ps (11 endpoints)
+     - ``release_1_0``
    * - accumulator loops in flat timing, every tile
-     - +36.8 ps setup at SS, +35.9 ps hold at FF
-     - ``top_route_4``
+     - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
+     - ``release_1_0``
    * - feeder paths in flat timing (estimate)
      - +273.6 ps setup at SS, +161.2 ps hold at FF
      - ``top_route_4``
@@ -1247,5 +1243,6 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
 Every timing figure of ``vbs_top`` includes SRAM paths timed on the
 typical-only SRAM view, so each is an estimate. The accumulator loops lie
 inside the tiles and rest on no SRAM view, and their setup in flat timing
-equals the tile's own (``top_route_1``). The top's hold misses are open
-items.
+equals the tile's own (``top_route_1``). The top's setup and hold misses of
+``release_1_0`` come from its ECO stage, which routed every net again from a
+new global route, and are open items.
