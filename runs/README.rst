@@ -27,7 +27,7 @@ tile_route_2        sign-off (OPEN)          +26.8    0        +3.2      0 edges
 top_tree_base       tree stage               +13.4    0        +7.1      n/a        n/a   trees of top_route_4
 top_tree_c          tree stage               +6.0     0        +4.2      n/a        n/a   new clock structure
 top_tree_d          tree stage               +5.8     0        +5.2      n/a        n/a   clock report passes
-top_route_5         global route             +5.3     0        -21.6     215 edges  n/a   on tile_route_2, new trees
+top_route_5         sign-off (running)       -18.3    -124.0   -28.8     215 edges  n/a   new ECO stage on the route of release_1_0
 release_1_0 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_0 top     sign-off (FAIL)          -82.0    -395.8   -37.7     n/a        9     149,857 um2 core, 55.0%
 =================== ======================== ======== ======== ========= ========== ===== =====================
@@ -43,7 +43,8 @@ The records:
 * ``top_tree.rst``: the top's clock structure rebuilt at the tree stage
   (``top_tree_base`` to ``top_tree_d``), judged by the clock report.
 * ``top_route_5.rst``: the top on the views of ``tile_route_2`` with the new
-  placement steps and clock structure, to global routing.
+  placement steps and clock structure, the ECO stage's ways of routing its
+  changes, and the sign-off figures against release 1.0.
 * ``release_1_0.rst``: release 1.0, both levels from a clean checkout by
   one ``make signoff``, the hand-off and the ``--release`` runs.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,

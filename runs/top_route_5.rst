@@ -95,5 +95,56 @@ Three ways of routing these changes were tried:
 
 The stage now routes every signal net again on its guides, clock nets
 included, the untouched ones on their earlier guides and the changed ones on
-new guides, and reports how many clock nets changed length. The figures of
-that run follow.
+new guides (commits ef05bf8 and 4230ee9, the latter splitting it into a
+repair stage with its own database and a route stage). On this run the
+route was taken from the database that the repair of attempt 3's session
+had written, after every signal wire had been removed, since the route's
+session of that attempt had stopped on a Tcl error after routing. Its first
+iteration counted 15,543 markers and its tenth none, with no antenna
+violation. 284 of the 524 clock nets came out with other wires than before
+the ECO, so routing on the same guides does not keep the clock wires.
+
+Sign-off
+--------
+
+The final database and GDS were written from the ECO's database, and the
+whole ``signoff run`` of the top was started on them (output in
+``build/signoff/vbs_top_r5``). Beside it stands release 1.0, whose ECO ran a
+new global route of every net. Up to the ECO both runs used the same scripts
+on the same inputs; their detailed routes counted the same markers in every
+iteration and their extracted databases read the same slack before the ECO
+(-8.10 ps setup, -16.44 ps hold), so they differ in the ECO stage and in the
+tile views' early scaling:
+
+============================== ===================== =====================
+figure                         ``release_1_0``       ``top_route_5``
+============================== ===================== =====================
+setup, SS                      -82.0 ps (20)         -18.3 ps (11)
+hold, SS / TT / FF             -19.2 / -22.5 / -37.7 -4.7 / met / -28.8
+hold endpoints missed, FF      252                   6
+pins over the slew limit, SS   35 (worst 425 ps)     18 (worst 373 ps)
+port skew, SS / TT / FF        77.0 / 55.4 / met     60.7 / 53.7 / 48.9 ps
+port registers over 47.15 ps   1 (SS)                8 (SS), 7 (TT), 1 (FF)
+clock report, SS: spread       125.5 ps              102.2 ps
+clock report, SS: cfg_clk      +30.0 ps              +33.1 ps
+detailed route markers at end  35                    0
+============================== ===================== =====================
+
+The setup miss is now ``s_axil_araddr[7]`` to ``u_regs.rdata_q[18]``, the
+hold misses at FF the SRAM address inputs (``u_ingest.addr_north_q[5]`` to
+``u_sram_2_0`` ``addr_in[5]``, -28.8 ps) and at SS the stream inputs into
+``u_ingest.low_q``. The worst port-skew register is
+``u_settings.commit_last_q`` (532.7 ps against a mean of 472.0 ps at SS).
+The groups size, placement, design, structure, equiv, parasitics, corners,
+crossings, grid, exceptions, constrained, sdc, macros, bench, power, rtl,
+gatesim and coverage pass. Routing, DRC, LVS and IR drop had not finished
+when this record was written. The sign-off times the tiles by their Liberty
+views, as the flow does before its scaling, so its hold figures at the tile
+outputs do not include the 8 ps that flat timing adds there.
+
+Own checks on the routed top: channels hold no logic or tie cell,
+utilization 55.0% and SLVT 0.1% pass; the output-stage rule fails on the
+clock gate ``u_collector.u_skid_gate`` at 118.0 um, since this run's tree
+stage predates commit 56fe2db; the clock report fails at SS on the spread
+(102.2 ps against 100) and the ``cfg_clk`` offset (+33.1 ps against 30), and
+passes the tile.
