@@ -16,20 +16,24 @@ The design is **not signed off**. Release 1.0 is commit 9cb993b (tag
 its whole `signoff run` is OPEN with 26 groups passed and one open item, the
 control-logic mutant score; its layout repeats `tile_route_2` exactly.
 `vbs_top` is routed to GDS on those views and its `signoff run` FAILs on
-routing and LVS (14 rule markers and 3 shorts in one spot among
-`u_ingest`'s north data nets), with setup -82.0 ps at SS, hold -37.7 ps at
+routing, DRC and LVS (14 routing and 9 DRC markers and 3 shorts in one spot
+among `u_ingest`'s north data nets), with setup -82.0 ps at SS, hold -37.7 ps at
 FF, 35 pins over the slew limit and port skew 77.0 ps against 47 ps. All of
 these come from the release's ECO stage, which routed every net again from
-a new global route after its repair; the other 19 groups pass, among them
-IR drop, equivalence, the benches, coverage and gate-level simulation.
-`signoff run --release` fails on both levels, as it must with open items.
+a new global route after its repair; 22 groups pass, among them IR drop,
+equivalence, the benches, coverage and gate-level simulation.
+`signoff run --release` fails on the tile, as it must with an open item.
 
 Since the release the ECO stage repairs setup too and routes every net
 again on its earlier guides, the top's flow reads the tiles' views with
 their early clock-to-output scaled for hold, global routing repairs slew
 with a 20% margin, and the tree stage keeps the collector's output-stage
-clock gates against the east edge. The top run with the new ECO
-(`top_route_5`) is recorded in `runs/top_route_5.rst`. Every miss stands in
+clock gates against the east edge. On the same detailed route as release 1.0, the
+new ECO stage (`top_route_5`) ends with no routing marker and brings the
+top's sign-off figures to setup -18.3 ps at SS, hold -28.8 ps at FF on 6
+endpoints (met at TT), 18 slew pins and port skew 60.7 ps, and the routed
+clock report to a spread of 102.2 ps (`runs/top_route_5.rst`; its DRC, LVS
+and routing groups had not finished when it was recorded). Every miss stands in
 `signoff/pending` with its figure, and `runs/top_closure.rst` and
 `runs/top_tree.rst` give the causes.
 
