@@ -887,6 +887,14 @@ before routing:
      - 87.2 ps
      - 59.6 ps
 
+Routed, the same structure drifts apart. On ``top_route_5``, whose ECO
+stage routes every net again on its earlier guides, the clock report at SS
+reads the ``core_clk`` registers -11.9 ps, the ``cfg_clk`` registers
++33.1 ps and the SRAM clock pins -20.8 ps from the tiles' 518.5 ps, with a
+spread of 102.2 ps, and the sign-off's port skew is 60.7, 53.7 and 48.9 ps
+at SS, TT and FF. In release 1.0, whose ECO routed every net from a new
+global route, the spread was 125.5 ps and the port skew 77.0 ps at SS.
+
 In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
 rising edges aligned as in ``func``, and ``scan_en`` is held high for the
 whole shift, which opens every clock gate. In ``func`` ``scan_en`` is held
