@@ -137,9 +137,9 @@ hold misses at FF the SRAM address inputs (``u_ingest.addr_north_q[5]`` to
 ``u_settings.commit_last_q`` (532.7 ps against a mean of 472.0 ps at SS).
 The groups size, placement, design, structure, equiv, parasitics, corners,
 crossings, grid, exceptions, constrained, sdc, macros, bench, power, rtl,
-gatesim and coverage pass, and so do routing (no marker), LVS (no short or
-open) and static IR drop, the three groups that release 1.0 failed or
-shared. DRC had not finished when this record was written. The sign-off times the tiles by their Liberty
+gatesim and coverage pass, and so do routing (no marker) and LVS (no short
+or open), which release 1.0 failed, and static IR drop. DRC had not finished
+when this record was written. The sign-off times the tiles by their Liberty
 views, as the flow does before its scaling, so its hold figures at the tile
 outputs do not include the 8 ps that flat timing adds there.
 
