@@ -149,3 +149,11 @@ clock gate ``u_collector.u_skid_gate`` at 118.0 um, since this run's tree
 stage predates commit 56fe2db; the clock report fails at SS on the spread
 (102.2 ps against 100) and the ``cfg_clk`` offset (+33.1 ps against 30), and
 passes the tile.
+
+Flat timing of both routed levels at SS (``scripts/flat_timing.tcl``, run
+by hand into ``build/flat_r5``; its summary had not been written when this
+record was) lists 11 setup violators, all ``u_regs.rdata_q`` from the
+``s_axil`` read address (worst -18.28 ps, as in sign-off), and 5 hold
+violators, four stream inputs into ``u_ingest.low_q`` (worst -2.31 ps) and
+the shift path into ``g_feeder[6].u_feeder.select_1_q[2]`` (-0.89 ps).
+Release 1.0 read -91.4 ps setup and -18.7 ps hold there. FF had not run.
