@@ -143,7 +143,7 @@ in the top bench and 183 block cycles per histogram.
 
 ``signoff run signoff/vbs_tile.toml --release`` FAILs on ``mutants`` with
 27 groups passed (1,125 s). It was started by hand on the release clone
-while the top was still building. TOP_RELEASE
+while the top was still building. ``signoff run signoff/vbs_top.toml --release`` FAILs with 23 groups passed; failed: routing, drc, lvs, slack, clocks, electrical and levels, since the release bars fail every open item (3,696 s). It was started by hand on the release clone after the script that ran the release had been stopped, by mistake, while it ran the same two commands.
 
 What the release shows
 ----------------------

@@ -22,7 +22,7 @@ FF, 35 pins over the slew limit and port skew 77.0 ps against 47 ps. All of
 these come from the release's ECO stage, which routed every net again from
 a new global route after its repair; 22 groups pass, among them IR drop,
 equivalence, the benches, coverage and gate-level simulation.
-`signoff run --release` fails on the tile, as it must with an open item.
+`signoff run --release` fails on both levels, as it must with open items.
 
 Since the release the ECO stage repairs setup too and routes every net
 again on its earlier guides, the top's flow reads the tiles' views with
