@@ -222,6 +222,276 @@ foreach clock {core_clk cfg_clk} {
     [[$block findBTerm $clock] getNet] setNonDefaultRule NULL
 }
 
+proc clock_sinks {clock} {
+    set pins {}
+    foreach pin [top_registers $clock] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc port_registers {} {
+    set found [dict create]
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end startpoint]
+        if {[get_property $pin is_port]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return $found
+}
+# the nets from a register's clock pin up its branch, leaf net first, ending at the clock
+# gate's output or the last net below the port
+proc branch_nets {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend nets $net
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[$net getBTerms] ne ""} break
+    }
+    return $nets
+}
+proc net_arrival {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        # database names carry the timer's escapes
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+proc port_offsets {clock names} {
+    set mean [mean_arrival [clock_sinks $clock]]
+    set offsets [dict create]
+    foreach pin [clock_sinks $clock] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $names [get_full_name $cell]]} {
+            dict set offsets [sta::sta_to_db_inst $cell] [expr {[get_property $pin arrival_max_rise] - $mean}]
+        }
+    }
+    return [list $mean $offsets]
+}
+# clock gates onto their clock's mean arrival
+# the tree builder balanced gated and free branches only coarsely (top_route_5: the 128
+# u_ingest.low_q registers behind one gate 20 ps late, the 520 u_collector.queue_q
+# registers 28 ps early), so each gate whose registers' mean lies more than GATE_ALIGN_PS
+# from the clock's mean gets delay buffers ahead of its clock pin, or, when late, a
+# buffer of its own beside it, tapped from an earlier net of the branch above it
+proc gate_sinks {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK] && ![string match ICG* $master]} {
+                lappend pins [sta::find_pin [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+proc gate_clock {gate} {
+    set pin [sta::find_pin [$gate getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { return "" }
+    return [get_property [lindex $clocks 0] name]
+}
+# a tap further away, higher up or shared by more registers puts a long wire or a
+# heavy load on the branch
+set port_tap_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set gate_align_ps [expr {[info exists ::env(GATE_ALIGN_PS)] ? $::env(GATE_ALIGN_PS) : 10.0}]
+set gate_early_ps 16.0
+set buffer_ps 18.0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+set gate_index 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create]
+    foreach clock {core_clk cfg_clk} {
+        dict set means $clock [mean_arrival [clock_sinks $clock]]
+    }
+    set changed 0
+    foreach gate $gates {
+        set clock [gate_clock $gate]
+        if {$clock eq ""} continue
+        set sinks [gate_sinks $gate]
+        if {![llength $sinks]} continue
+        set offset [expr {[mean_arrival $sinks] - [dict get $means $clock]}]
+        if {abs($offset) <= $gate_align_ps} continue
+        set clock_pin [$gate findITerm CLK]
+        if {$offset < 0} {
+            # one buffer a round, since a buffer ahead of a gate added 30 to 40 ps
+            if {$offset > -$gate_early_ps} continue
+            set count 1
+            delay_pin $clock_pin $count clkbuf_gate_${gate_index}
+            puts [format "round %d: gate %s (%d registers) %+.1f ps, %d buffers ahead of it" \
+                      $round [$gate getName] [llength $sinks] $offset $count]
+        } else {
+            set gate_arrival [get_property [sta::find_pin [$gate getName]/CLK] arrival_max_rise]
+            set tap ""
+            lassign [$gate getLocation] x y
+            foreach net [lrange [branch_nets $clock_pin] 1 2] {
+                lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $port_tap_reach} break
+                if {[net_arrival $net] + $buffer_ps <= $gate_arrival - $offset + $gate_align_ps / 2.0} {
+                    set tap $net
+                    break
+                }
+            }
+            if {$tap eq ""} {
+                puts [format "round %d: gate %s (%d registers) %+.1f ps, no earlier net above it within reach" \
+                          $round [$gate getName] [llength $sinks] $offset]
+                continue
+            }
+            $clock_pin disconnect
+            set count [expr {1 + max(0, int(round(($gate_arrival - $offset - [net_arrival $tap] - $buffer_ps) / $buffer_ps)))}]
+            set net $tap
+            for {set k 0} {$k < $count} {incr k} {
+                set net [clock_buffer clkbuf_gate_${gate_index}_$k $x $y $net]
+            }
+            $clock_pin connect $net
+            puts [format "round %d: gate %s (%d registers) %+.1f ps, tapped from %s through %d buffers" \
+                      $round [$gate getName] [llength $sinks] $offset [$tap getName] $count]
+        }
+        incr gate_index
+        incr changed
+    }
+    global_connect
+    if {!$changed} break
+}
+
+# port registers onto their clock's mean arrival
+# sign-off counts the port budgets from the mean clock arrival of the top's registers and
+# holds every register on a port path within 5% of the period of that mean; the gated
+# branches left them spread over about 100 ps (top_route_5: u_settings.commit_last_q, the
+# head of a scan chain, 61 ps late at SS). Each port register further than PORT_ALIGN_PS
+# from the mean gets a clock buffer of its own beside it, tapped from the latest net of its
+# own branch (never above its clock gate) whose sinks switch a buffer's delay before the
+# mean, with delay buffers after it; the chains are then trimmed on the new estimate.
+set port_align_ps [expr {[info exists ::env(PORT_ALIGN_PS)] ? $::env(PORT_ALIGN_PS) : 12.0}]
+set buffer_ps 18.0
+set port_taps_per_net 3
+set port_taps [dict create]
+set port_names [port_registers]
+puts "port registers: [dict size $port_names]"
+set chains [dict create]
+set index 0
+foreach clock {core_clk cfg_clk} {
+    estimate_parasitics -placement
+    lassign [port_offsets $clock $port_names] mean offsets
+    dict for {inst offset} $offsets {
+        if {abs($offset) <= $port_align_ps} continue
+        set iterm [$inst findITerm CLK]
+        set tap ""
+        lassign [$inst getLocation] x y
+        foreach net [lrange [branch_nets $iterm] 0 2] {
+            lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $port_tap_reach} break
+            set name [$net getName]
+            set own [expr {$net eq [$iterm getNet]}]
+            if {!$own && [dict exists $port_taps $name] && [dict get $port_taps $name] >= $port_taps_per_net} break
+            if {[net_arrival $net] + $buffer_ps <= $mean + $port_align_ps / 2.0} {
+                set tap $net
+                if {!$own} { dict incr port_taps $name }
+                break
+            }
+        }
+        if {$tap eq ""} {
+            puts [format "port register %s: %+.1f ps, no net of its branch early enough within reach" [$inst getName] $offset]
+            continue
+        }
+        set count [expr {1 + max(0, int(round(($mean - [net_arrival $tap] - $buffer_ps) / $buffer_ps)))}]
+        lassign [$inst getLocation] x y
+        $iterm disconnect
+        set net $tap
+        set buffers {}
+        for {set k 0} {$k < $count} {incr k} {
+            set net [clock_buffer clkbuf_port_${index}_$k $x $y $net]
+            lappend buffers [[$net getFirstOutput] getInst]
+        }
+        $iterm connect $net
+        dict set chains $inst [list $clock $buffers]
+        puts [format "port register %s: %+.1f ps, tapped from %s through %d buffers" \
+                  [$inst getName] $offset [$tap getName] $count]
+        incr index
+    }
+}
+global_connect
+
+# each chain trimmed or lengthened by one buffer a round on the new estimate
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach clock {core_clk cfg_clk} {
+        lassign [port_offsets $clock $port_names] mean offsets
+        dict for {inst chain} $chains {
+            lassign $chain chain_clock buffers
+            if {$chain_clock ne $clock} continue
+            set offset [dict get $offsets $inst]
+            set iterm [$inst findITerm CLK]
+            if {$offset > $buffer_ps / 2.0 && [llength $buffers] > 1} {
+                set last [lindex $buffers end]
+                set last_net [[$last findITerm Y] getNet]
+                set previous [[$last findITerm A] getNet]
+                $iterm disconnect
+                odb::dbInst_destroy $last
+                odb::dbNet_destroy $last_net
+                $iterm connect $previous
+                dict set chains $inst [list $clock [lrange $buffers 0 end-1]]
+                incr changed
+            } elseif {$offset < -$buffer_ps / 2.0} {
+                lassign [$inst getLocation] x y
+                set last [lindex $buffers end]
+                $iterm disconnect
+                set net [clock_buffer [$last getName]_[llength $buffers] $x $y [[$last findITerm Y] getNet]]
+                $iterm connect $net
+                dict set chains $inst [list $clock [concat $buffers [list [[$net getFirstOutput] getInst]]]]
+                incr changed
+            }
+        }
+    }
+    global_connect
+    puts "port register chains changed in round $round: $changed"
+    if {!$changed} break
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock {core_clk cfg_clk} {
+    lassign [port_offsets $clock $port_names] mean offsets
+    set worst 0.0
+    dict for {inst offset} $offsets {
+        if {abs($offset) > abs($worst)} { set worst $offset }
+        if {abs($offset) > $port_align_ps} {
+            puts [format "port register %s: %+.1f ps after alignment" [$inst getName] $offset]
+        }
+    }
+    puts [format "%s port registers: worst %+.1f ps from the mean" $clock $worst]
+}
+
 detailed_placement
 estimate_parasitics -placement
 foreach clock {core_clk cfg_clk} {

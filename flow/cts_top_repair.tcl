@@ -31,9 +31,11 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
 
-# hold with scan_en free, so that the shift paths between tiles are repaired too
+# hold with scan_en free, so that the shift paths between tiles are repaired too; hold
+# buffers stay off paths with less setup slack than the margin, since the ECO stage found
+# four of them on the s_axil read-address path, which then missed setup by 18 ps
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use *_ASAP7_75t_SL
 detailed_placement

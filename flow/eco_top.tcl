@@ -23,6 +23,10 @@ source $platform/setRC.tcl
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+# nets that the repairs change are estimated from placement; without this they kept their
+# extracted load, and a register output that a slew buffer had relieved from 26.5 to 2.1 fF
+# was still timed at its old delay, so the hold repair missed the SRAM address inputs
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 
@@ -60,12 +64,48 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design judges a routed net by its placement estimate and leaves the detours of
+# the detailed route over the limit, so the buffers that drive such nets on the extracted
+# wires, within 10% of the limit, are upsized
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set upsized 0
+set drivers [dict create]
+foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        error "eco: slew report line not understood: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: slew report names $pin_name, which is not found"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[string match BUF* [get_property $cell ref_name]] && [get_property $cell ref_name] ne "BUFx12f_ASAP7_75t_L"} {
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+}
+dict for {name cell} $drivers {
+    replace_cell $cell BUFx12f_ASAP7_75t_L
+    incr upsized
+}
+puts "eco: $upsized buffers driving nets near the slew limit upsized"
 # setup on the extracted routes can read below the global route's estimate; super-low Vt
 # is free for it, as at global routing
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 15
 set_dont_use *_ASAP7_75t_SL
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]

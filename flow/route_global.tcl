@@ -57,8 +57,13 @@ if {[info exists ::env(SRAM_LIB)]} {
     # at the top the functional constraints hold scan_en, which hold repair lifts
     unset_case_analysis [get_ports scan_en]
 }
+# where set, hold buffers stay off paths with less setup slack than the margin
+set hold_args {}
+if {[info exists ::env(HOLD_SETUP_MARGIN_PS)]} {
+    set hold_args [list -setup_margin $::env(HOLD_SETUP_MARGIN_PS)]
+}
 if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_args -max_buffer_percent 20
 }
 if {[info exists ::env(SRAM_LIB)]} {
     set_case_analysis 0 [get_ports scan_en]
