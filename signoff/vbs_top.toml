@@ -4,11 +4,12 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 tile = "build/vbs_tile"
+top = "build/vbs_top"
 
 [files]
-synth = "build/vbs_top/1_synth.v"
-odb = "build/vbs_top/6_final.odb"
-gds = "build/vbs_top/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
