@@ -128,8 +128,12 @@ $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl flow/ma
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/final.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_4_eco openroad -no_init -exit flow/final.tcl,6_final)
+# setup misses that the route left, closed by super-low Vt swaps that keep every wire
+$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_4_eco.odb flow/eco_vt_top.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) VT_SETUP_MARGIN_PS=10 openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_vt.odb flow/final.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_5_vt openroad -no_init -exit flow/final.tcl,6_final)
 
 # the tile's GDS goes in whole; the SRAMs have no layout in the kit, so their cells stay empty
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/gds.sh build/vbs_tile/6_final.gds
