@@ -6,9 +6,25 @@ set out $::env(OUT_DIR)
 read_db $out/5_4_eco.odb
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_5_vt_in.spef
+# the parasitics come from a session of their own, since a database written after
+# extract_parasitics in the same session lost half its wire length and failed the
+# routing and LVS checks
+if {$::env(VT_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/5_5_vt_in.spef
+    exit
+}
+proc wire_length {} {
+    set length 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set length [expr {$length + [[$net getWire] length]}]
+        }
+    }
+    return $length
+}
+set length_before [wire_length]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -66,6 +82,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# the swaps keep every instance's place and pins
+# the swaps keep every instance's place, pins and wires
 check_placement -verbose
+if {[wire_length] != $length_before} {
+    error "vt: the wire length changed from $length_before to [wire_length]"
+}
 write_db $out/5_5_vt.odb

@@ -129,8 +129,11 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
 # setup misses that the route left, closed by super-low Vt swaps that keep every wire
-$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_4_eco.odb flow/eco_vt_top.tcl flow/macro_libs.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) VT_SETUP_MARGIN_PS=10 openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
+$(TOP_BUILD)/5_5_vt_in.spef: $(TOP_BUILD)/5_4_eco.odb flow/eco_vt_top.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) VT_STEP=extract openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt_extract)
+
+$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) VT_STEP=swap VT_SETUP_MARGIN_PS=10 openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_vt.odb flow/final.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_5_vt openroad -no_init -exit flow/final.tcl,6_final)
