@@ -277,7 +277,7 @@ proc port_offsets {clock names} {
     set offsets [dict create]
     foreach pin [clock_sinks $clock] {
         set cell [get_cells -of_objects $pin]
-        if {$names eq "" || [dict exists $names [get_full_name $cell]]} {
+        if {[dict exists $names [get_full_name $cell]]} {
             dict set offsets [sta::sta_to_db_inst $cell] [expr {[get_property $pin arrival_max_rise] - $mean}]
         }
     }
@@ -320,9 +320,6 @@ proc gate_clock {gate} {
 set port_tap_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_align_ps [expr {[info exists ::env(GATE_ALIGN_PS)] ? $::env(GATE_ALIGN_PS) : 10.0}]
 set gate_early_ps 16.0
-set gate_buffer_ps 30.0
-# a gate drives a whole branch, so it may reach further for its tap than a register
-set gate_tap_reach [expr {80 * [$block getDbUnitsPerMicron]}]
 set buffer_ps 18.0
 set gates {}
 foreach inst [$block getInsts] {
@@ -357,10 +354,10 @@ for {set round 0} {$round < 4} {incr round} {
             set gate_arrival [get_property [sta::find_pin [$gate getName]/CLK] arrival_max_rise]
             set tap ""
             lassign [$gate getLocation] x y
-            foreach net [lrange [branch_nets $clock_pin] 1 3] {
+            foreach net [lrange [branch_nets $clock_pin] 1 2] {
                 lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-                if {abs($x - $driver_x) + abs($y - $driver_y) > $gate_tap_reach} break
-                if {[net_arrival $net] + $gate_buffer_ps <= $gate_arrival - $offset + $gate_align_ps / 2.0} {
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $port_tap_reach} break
+                if {[net_arrival $net] + $buffer_ps <= $gate_arrival - $offset + $gate_align_ps / 2.0} {
                     set tap $net
                     break
                 }
@@ -371,7 +368,7 @@ for {set round 0} {$round < 4} {incr round} {
                 continue
             }
             $clock_pin disconnect
-            set count [expr {1 + max(0, int(round(($gate_arrival - $offset - [net_arrival $tap] - $gate_buffer_ps) / $gate_buffer_ps)))}]
+            set count [expr {1 + max(0, int(round(($gate_arrival - $offset - [net_arrival $tap] - $buffer_ps) / $buffer_ps)))}]
             set net $tap
             for {set k 0} {$k < $count} {incr k} {
                 set net [clock_buffer clkbuf_gate_${gate_index}_$k $x $y $net]
@@ -396,8 +393,6 @@ for {set round 0} {$round < 4} {incr round} {
 # own branch (never above its clock gate) whose sinks switch a buffer's delay before the
 # mean, with delay buffers after it; the chains are then trimmed on the new estimate.
 set port_align_ps [expr {[info exists ::env(PORT_ALIGN_PS)] ? $::env(PORT_ALIGN_PS) : 12.0}]
-# any other register this far from the mean is treated alike, since it sets the spread
-set outlier_ps 40.0
 set buffer_ps 18.0
 set port_taps_per_net 3
 set port_taps [dict create]
@@ -407,12 +402,9 @@ set chains [dict create]
 set index 0
 foreach clock {core_clk cfg_clk} {
     estimate_parasitics -placement
-    lassign [port_offsets $clock ""] mean offsets
+    lassign [port_offsets $clock $port_names] mean offsets
     dict for {inst offset} $offsets {
-        # the timer's names carry no escapes
-        set sta_name [string map {\\[ [ \\] ]} [$inst getName]]
-        set bound [expr {[dict exists $port_names $sta_name] ? $port_align_ps : $outlier_ps}]
-        if {abs($offset) <= $bound} continue
+        if {abs($offset) <= $port_align_ps} continue
         set iterm [$inst findITerm CLK]
         set tap ""
         lassign [$inst getLocation] x y
@@ -429,7 +421,7 @@ foreach clock {core_clk cfg_clk} {
             }
         }
         if {$tap eq ""} {
-            puts [format "register %s: %+.1f ps, no net of its branch early enough within reach" [$inst getName] $offset]
+            puts [format "port register %s: %+.1f ps, no net of its branch early enough within reach" [$inst getName] $offset]
             continue
         }
         set count [expr {1 + max(0, int(round(($mean - [net_arrival $tap] - $buffer_ps) / $buffer_ps)))}]
@@ -443,7 +435,7 @@ foreach clock {core_clk cfg_clk} {
         }
         $iterm connect $net
         dict set chains $inst [list $clock $buffers]
-        puts [format "register %s: %+.1f ps, tapped from %s through %d buffers" \
+        puts [format "port register %s: %+.1f ps, tapped from %s through %d buffers" \
                   [$inst getName] $offset [$tap getName] $count]
         incr index
     }
@@ -455,7 +447,7 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set changed 0
     foreach clock {core_clk cfg_clk} {
-        lassign [port_offsets $clock ""] mean offsets
+        lassign [port_offsets $clock $port_names] mean offsets
         dict for {inst chain} $chains {
             lassign $chain chain_clock buffers
             if {$chain_clock ne $clock} continue
@@ -498,10 +490,6 @@ foreach clock {core_clk cfg_clk} {
         }
     }
     puts [format "%s port registers: worst %+.1f ps from the mean" $clock $worst]
-    lassign [port_offsets $clock ""] mean offsets
-    set values [dict values $offsets]
-    puts [format "%s registers: %+.1f to %+.1f ps from the mean" $clock \
-              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 detailed_placement
