@@ -798,7 +798,7 @@ The top's tiles clock their registers one tile insertion delay behind
 their pins. The top's own registers and SRAMs are therefore clocked late
 as well, so that the registered boundary needs few hold buffers and the
 tile's 60% rule holds in both directions. Each of ``core_clk`` and
-``cfg_clk`` is built in four steps:
+``cfg_clk`` is built in six steps:
 
 1. Each clock gate is placed at the centre of the registers it clocks. The
    tile and SRAM clock pins are taken off the net, and the tree builder
@@ -825,6 +825,20 @@ tile's 60% rule holds in both directions. Each of ``core_clk`` and
    root. The chain is aimed 5 ps ahead of the target, which after
    legalizing and repair clocks the SRAMs 12 to 23 ps ahead, so that the
    write inputs need little hold repair and the read data starts early.
+5. Each clock gate whose registers' mean arrival lies more than 16 ps
+   before the clock's mean over the top's registers gets one ``BUFx12f``
+   ahead of its clock pin per round, for up to four rounds, since one such
+   buffer adds 30 to 40 ps there. A gate more than 10 ps late is tapped
+   from an earlier net up to two levels above it, within 40 um, through a
+   buffer beside it.
+6. Each port register, found as an end of a timed path from an input or to
+   an output, that lies more than 12 ps from its clock's mean gets a clock
+   buffer of its own beside it. An early register is tapped from its own
+   leaf net, a late one from a net up to two levels above, within 40 um and
+   with at most three such taps a net. The chains are then trimmed or
+   lengthened by one buffer a round on the new estimate. Sign-off counts the
+   port budgets from that mean and holds these registers within 5% of the
+   period of it.
 
 The alignment estimates clock wires on M5. On ``top_route_4`` the tree
 stage's M5 estimate put the registers and SRAMs within 5 ps of the offsets
@@ -894,6 +908,15 @@ reads the ``core_clk`` registers -11.9 ps, the ``cfg_clk`` registers
 spread of 102.2 ps, and the sign-off's port skew is 60.7, 53.7 and 48.9 ps
 at SS, TT and FF. In release 1.0, whose ECO routed every net from a new
 global route, the spread was 125.5 ps and the port skew 77.0 ps at SS.
+
+With steps 5 and 6 (``top_route_6v``) the sign-off holds every port
+register within the 47 ps of port skew at every corner. The clock report
+on the routed top reads the ``core_clk`` registers -13.6 ps, the ``cfg_clk``
+registers +24.1 ps and the SRAM clock pins -26.1 ps from the tiles' 523.0 ps
+at SS with a spread of 108.8 ps, and the ``core_clk`` registers -30.6 ps from
+the tiles at FF, so the spread at SS and the offset at FF stay just over the
+report's bounds. The 35 registers behind ``g_feeder[6]``'s pass gate, which
+step 5 found no earlier net within reach for, set the late end.
 
 In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
 rising edges aligned as in ``func``, and ``scan_en`` is held high for the
@@ -1230,14 +1253,17 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - -82.0 ps on 20 endpoints
-     - ``release_1_0``
+     - +5.3 ps
+     - ``top_route_6v``
    * - top hold, SS, TT and FF (estimate)
-     - -19.2, -22.5 and -37.7 ps (252 endpoints at FF)
-     - ``release_1_0``
+     - +18.3, +13.5 and +3.0 ps
+     - ``top_route_6v``
    * - flat setup and hold, SS (estimate)
-     - -91.4 ps (22 endpoints) and -18.7 ps (11 endpoints)
-     - ``release_1_0``
+     - +0.4 ps and +19.8 ps
+     - ``top_route_6v``
+   * - flat hold, FF (estimate)
+     - +3.0 ps
+     - ``top_route_6v``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
      - ``release_1_0``
@@ -1251,6 +1277,7 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
 Every timing figure of ``vbs_top`` includes SRAM paths timed on the
 typical-only SRAM view, so each is an estimate. The accumulator loops lie
 inside the tiles and rest on no SRAM view, and their setup in flat timing
-equals the tile's own (``top_route_1``). The top's setup and hold misses of
-``release_1_0`` come from its ECO stage, which routed every net again from a
-new global route, and are open items.
+equals the tile's own (``top_route_1``). In ``release_1_0`` the top missed
+setup by 82.0 ps and hold by 37.7 ps, after its ECO stage had routed every
+net again from a new global route; the ECO and Vt stages of ``top_route_6v``
+close both.

@@ -27,7 +27,10 @@ tile_route_2        sign-off (OPEN)          +26.8    0        +3.2      0 edges
 top_tree_base       tree stage               +13.4    0        +7.1      n/a        n/a   trees of top_route_4
 top_tree_c          tree stage               +6.0     0        +4.2      n/a        n/a   new clock structure
 top_tree_d          tree stage               +5.8     0        +5.2      n/a        n/a   clock report passes
-top_route_5         sign-off (running)       -18.3    -124.0   -28.8     215 edges  n/a   new ECO stage on the route of release_1_0
+top_route_5         sign-off, DRC unfinished -18.3    -124.0   -28.8     215 edges  n/a   new ECO stage on the route of release_1_0
+top_route_6         sign-off, DRC unfinished -39.9    -242.2   +4.7      203 edges  n/a   gates and port registers aligned
+top_route_6v        sign-off (OPEN)          +5.3     0        +3.0      203 edges  0     Vt stage on top_route_6
+top_route_7         ECO route, 139 markers   -29.5    n/a      +10.0     120 edges  139   wider alignment, abandoned
 release_1_0 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_0 top     sign-off (FAIL)          -82.0    -395.8   -37.7     n/a        9     149,857 um2 core, 55.0%
 =================== ======================== ======== ======== ========= ========== ===== =====================
@@ -45,6 +48,10 @@ The records:
 * ``top_route_5.rst``: the top on the views of ``tile_route_2`` with the new
   placement steps and clock structure, the ECO stage's ways of routing its
   changes, and the sign-off figures against release 1.0.
+* ``top_route_6.rst``: the top with its clock gates and port registers
+  aligned to the mean, the corrected ECO stage and the Vt stage
+  (``top_route_6``, ``top_route_6v``), and the wider alignment of
+  ``top_route_7`` that routing undid.
 * ``release_1_0.rst``: release 1.0, both levels from a clean checkout by
   one ``make signoff``, the hand-off and the ``--release`` runs.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,

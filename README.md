@@ -10,33 +10,29 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. Release 1.0 is commit 9cb993b (tag
-`v1.0`), built from a clean checkout by one `make signoff`
-(`runs/release_1_0.rst`). At that release `vbs_tile` is routed to GDS and
-its whole `signoff run` is OPEN with 26 groups passed and one open item, the
-control-logic mutant score; its layout repeats `tile_route_2` exactly.
-`vbs_top` is routed to GDS on those views and its `signoff run` FAILs on
-routing, DRC and LVS (14 routing and 9 DRC markers and 3 shorts in one spot
-among `u_ingest`'s north data nets), with setup -82.0 ps at SS, hold -37.7 ps at
-FF, 35 pins over the slew limit and port skew 77.0 ps against 47 ps. All of
-these come from the release's ECO stage, which routed every net again from
-a new global route after its repair; 22 groups pass, among them IR drop,
-equivalence, the benches, coverage and gate-level simulation.
-`signoff run --release` fails on both levels, as it must with open items.
+The design is **not signed off**. Its one open item is the tile's
+control-logic mutant score (13 of 20 caught against 70%), which leaves the
+tile's `signoff run` OPEN and, through the level check, the top's as well.
 
-Since the release the ECO stage repairs setup too and routes every net
-again on its earlier guides, the top's flow reads the tiles' views with
-their early clock-to-output scaled for hold, global routing repairs slew
-with a 20% margin, and the tree stage keeps the collector's output-stage
-clock gates against the east edge. On the same detailed route as release 1.0, the
-new ECO stage (`top_route_5`) ends with no routing marker and brings the
-top's sign-off figures to setup -18.3 ps at SS, hold -28.8 ps at FF on 6
-endpoints (met at TT), 18 slew pins and port skew 60.7 ps, and the routed
-clock report to a spread of 102.2 ps, with routing, LVS and IR drop passing
-(`runs/top_route_5.rst`; its DRC group had not finished when it was
-recorded). Every miss stands in
-`signoff/pending` with its figure, and `runs/top_closure.rst` and
-`runs/top_tree.rst` give the causes.
+`vbs_top` is closed in run `top_route_6v` (commit a575580 with the tree
+stage of a33fa51, which 190da0c restores): its whole `signoff run` is OPEN
+with 28 groups passed and levels as the only open group, with setup +5.3 ps
+at SS, hold +3.0 ps at FF, port skew 46.0 ps against 47.15 ps, and clean
+DRC, LVS and routing (`runs/top_route_6.rst`). Every own check passes on it
+but the clock report, whose spread (108.8 ps at SS) and FF offset (-30.6 ps)
+stand just over its bounds. The fixes since release 1.0 are clock gates and
+port registers aligned to their clock's mean after the tree, hold repair
+that keeps a setup margin, an ECO stage that times the nets it changes on
+placement estimates and upsizes the drivers of nets near the slew limit, and
+a Vt stage on the routed database. This layout has not yet been rebuilt by
+one `make signoff` from a clean checkout.
+
+Release 1.0 is commit 9cb993b (tag `v1.0`), built from a clean checkout by
+one `make signoff` (`runs/release_1_0.rst`). At that release `vbs_tile` was
+OPEN on the mutant score alone, and `vbs_top` FAILed on routing, DRC and
+LVS, setup (-82.0 ps), hold (-37.7 ps), slew and port skew (77.0 ps), all
+left by the ECO stage of that time, which routed every net from a new global
+route.
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
 change has been made since: `vbs_top` links the tile scan chains to
@@ -60,15 +56,18 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
 | tile clock skew at the registers | none | 30 ps (signoff) | `release_1_0` (repeats `tile_route_2`), 9cb993b |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_0`, 9cb993b |
-| SLVT share | at most 35% | 0.1% in the tile, 0.1% in the block | `check-final` in `release_1_0`, 9cb993b |
-| top setup and hold, routed | at least 0 | -82.0 ps (SS setup, 20 endpoints), -19.2 ps (SS hold), -37.7 ps (FF hold, 252 endpoints) | `release_1_0`, 9cb993b |
-| top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_0`, 9cb993b |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_0`, 9cb993b |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | routed: -18.1 to +30.0 ps, skew 125.5 ps at SS (`release_1_0`, 9cb993b); tree stage: -25.8 to +0.3 ps, skew 80.9 ps (SS) and 55.5 ps (FF) (`top_tree_d`, d2575f0) | as given |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_0`, 9cb993b |
-| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `release_1_0`, 9cb993b |
-| top routing, DRC, LVS | clean | 14 routing markers, 9 DRC markers and 3 shorts in one spot near (209.6, 196.1) um | `release_1_0`, 9cb993b |
-| block power (workload run, TT) | none | 235.8 mW | `release_1_0`, 9cb993b |
+| SLVT share | at most 35% | 0.1% in the tile, 0.5% of the top's own cells, 0.2% in the block | `check-final` on `top_route_6v`, a575580 |
+| top setup and hold, routed | at least 0 | +5.3 ps (SS setup), +18.3 ps (SS hold), +3.0 ps (FF hold) | `top_route_6v`, a575580 |
+| top port skew | at most 47.15 ps | 46.0 ps | `top_route_6v`, a575580 |
+| top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `top_route_6v`, a575580 |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` on `top_route_6v`, a575580 |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | routed: -26.1 to +24.1 ps, skew 108.8 ps at SS; -30.6 ps at FF | `top_route_6v`, a575580 |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` on `top_route_6v`, a575580 |
+| flat timing of both routed levels | at least 0 | +0.4 ps setup (SS), +19.8 ps hold (SS), +3.0 ps hold (FF) | `flat-timing` on `top_route_6v`, a575580 |
+| top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `signoff --only levels,power,ir` on `top_route_6v`, a575580 |
+| top routing, DRC, LVS | clean | clean | `top_route_6v`, a575580 |
+| block power (workload run, TT) | none | 236.0 mW | `signoff --only levels,power,ir` on `top_route_6v`, a575580 |
+| CI run time | about 20 minutes | 765 s | the landing CI of 48e430f |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
@@ -127,11 +126,6 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 | item | state |
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
-| top routing, DRC and LVS | the release 1.0 ECO stage left 14 routing markers, 9 DRC markers and 3 shorts in one spot among `u_ingest`'s north data nets (its detailed route ended with 35 markers) |
-| top setup and hold | -82.0 ps setup at SS and -37.7 ps hold at FF (252 endpoints) in release 1.0, after its ECO routed every net from a new global route; the ECO has since been replaced (`top_route_5`) |
-| top slew | 35 pins over 320 ps at SS in release 1.0 (worst 425 ps), on long nets that the same route lengthened |
-| top port skew | 77.0 ps against 47 ps on one port register in release 1.0 |
-| top clock spread | the core_clk registers spread over 125.5 ps at SS on the routed release 1.0 top against 100 ps, where the tree stage had 87.2 ps |
-| collector output stage | one clock gate that `m_axis_tready` reaches lies 118.0 um from the east edge against 115 um in release 1.0, moved there by the tree builder; fixed at the tree stage since, not yet routed |
-| flat timing | setup -91.4 ps and hold -18.7 ps at SS across both levels in release 1.0; every accumulator loop meets |
 | levels | the top stays open while the tile's run is open |
+| top clock report | the routed core_clk registers spread over 108.8 ps at SS against 100 ps and sit -30.6 ps from the tiles at FF against 30 ps (`top_route_6v`); the late end is the 35 registers behind `g_feeder[6]`'s pass gate, and a wider alignment that reached them at the tree stage routed worse (`top_route_7`) |
+| clean rebuild | `top_route_6v` was built stage by stage; one `make signoff` from a clean checkout has not been run on the flow that made it |
