@@ -67,7 +67,7 @@ synthesis.
 | top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `signoff --only levels,power,ir` on `top_route_6v`, a575580 |
 | top routing, DRC, LVS | clean | clean | `top_route_6v`, a575580 |
 | block power (workload run, TT) | none | 236.0 mW | `signoff --only levels,power,ir` on `top_route_6v`, a575580 |
-| CI run time | about 20 minutes | 765 s | the landing CI of 48e430f |
+| CI run time | about 20 minutes | 765 s; about 12 minutes (longest lane, top mutants, 709 s) | the landing CI of 48e430f; a clean clone of 364947c with an empty HOME and 14 cores |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff --only coverage`, ee9455a |
 
 Figures come from the runs recorded in `runs/`, whose records name their
