@@ -111,9 +111,10 @@ workload_figures = python3 -c 'import json, sys; \
 	[print("%s: %d (signoff run of %s)" % (text, json.load(open("$(SIGNOFF_REPORTS)/%s/report.json" % level))["figures"][name], level)) \
 	 for level, name, text in figures]'
 
-# the list of files with the run and the commit they came from
+# the list of files with the run and the commit they came from; runs/signoff.csv is
+# left out of the check for local changes, since signoff run --record rewrites it
 $(HANDOFF_DIR)/MANIFEST.txt: $(TOP_FILES) $(TILE_FILES)
-	commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- || commit=$$commit-dirty; } && \
+	commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' || commit=$$commit-dirty; } && \
 	{ echo "run $(RUN_NAME)"; echo "commit $$commit"; echo; \
 	  echo "sustained workload"; $(workload_figures) && echo && \
 	  (cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^)); } > $@.tmp && mv $@.tmp $@
