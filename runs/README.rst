@@ -33,6 +33,8 @@ top_route_6v        sign-off (OPEN)          +5.3     0        +3.0      203 edg
 top_route_7         ECO route, 139 markers   -29.5    n/a      +10.0     120 edges  139   wider alignment, abandoned
 release_1_0 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_0 top     sign-off (FAIL)          -82.0    -395.8   -37.7     n/a        9     149,857 um2 core, 55.0%
+release_1_1 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_1 top     sign-off (FAIL)          +13.4    0        +2.5      219 edges  3     3 router markers, port skew 47.6 ps
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -54,6 +56,9 @@ The records:
   ``top_route_7`` that routing undid.
 * ``release_1_0.rst``: release 1.0, both levels from a clean checkout by
   one ``make signoff``, the hand-off and the ``--release`` runs.
+* ``release_1_1.rst``: release 1.1, the flow of ``top_route_6v`` built
+  from a clean checkout by one ``make signoff``, the hand-off and the
+  ``--release`` runs.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.
