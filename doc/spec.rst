@@ -918,6 +918,14 @@ the tiles at FF, so the spread at SS and the offset at FF stay just over the
 report's bounds. The 35 registers behind ``g_feeder[6]``'s pass gate, which
 step 5 found no earlier net within reach for, set the late end.
 
+Release 1.1, the same flow built from a clean checkout, did not repeat
+those figures exactly: its clock report reads the ``core_clk`` registers
+-18.0 ps, the ``cfg_clk`` registers +20.2 ps and the SRAM clock pins
+-23.6 ps from the tiles' 528.1 ps at SS with a spread of 109.4 ps, and its
+port skew is 47.6 ps at SS (``u_settings.commit_last_q``, late on a leaf
+whose buffer drives a 12 fF net with a 59 ps input slew), 0.5 ps over the
+bound.
+
 In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
 rising edges aligned as in ``func``, and ``scan_en`` is held high for the
 whole shift, which opens every clock gate. In ``func`` ``scan_en`` is held
@@ -1242,37 +1250,37 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - run
    * - tile setup, ``func``, SS
      - +26.8 ps
-     - ``release_1_0`` (as ``tile_route_2``)
+     - ``release_1_1`` (as ``tile_route_2``)
    * - tile setup, ``shift``, SS
      - +2,280 ps
-     - ``tile_route_2``
+     - ``release_1_1`` (as ``tile_route_2``)
    * - tile hold, SS and FF
      - +14.4 ps and +3.2 ps
-     - ``release_1_0`` (as ``tile_route_2``)
+     - ``release_1_1`` (as ``tile_route_2``)
    * - accumulator loop, placed tile, SS
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +5.3 ps
-     - ``top_route_6v``
+     - +13.4 ps
+     - ``release_1_1``
    * - top hold, SS, TT and FF (estimate)
-     - +18.3, +13.5 and +3.0 ps
-     - ``top_route_6v``
+     - +12.9, +11.4 and +2.5 ps
+     - ``release_1_1``
    * - flat setup and hold, SS (estimate)
-     - +0.4 ps and +19.8 ps
-     - ``top_route_6v``
+     - +2.9 ps and +18.4 ps
+     - ``release_1_1``
    * - flat hold, FF (estimate)
-     - +3.0 ps
-     - ``top_route_6v``
+     - +2.5 ps
+     - ``release_1_1``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
-     - ``release_1_0``
+     - ``release_1_1``
    * - feeder paths in flat timing (estimate)
-     - +273.6 ps setup at SS, +161.2 ps hold at FF
-     - ``top_route_4``
-   * - paths into the tiles' input registers in flat timing (estimate)
-     - +19.4 ps hold at FF
-     - ``top_route_4``
+     - +150.2 ps setup at SS, +210.8 ps hold at FF
+     - ``release_1_1``
+   * - paths across the tiles' input pins in flat timing (estimate)
+     - +4.6 ps hold at FF
+     - ``release_1_1``
 
 Every timing figure of ``vbs_top`` includes SRAM paths timed on the
 typical-only SRAM view, so each is an estimate. The accumulator loops lie
@@ -1280,4 +1288,5 @@ inside the tiles and rest on no SRAM view, and their setup in flat timing
 equals the tile's own (``top_route_1``). In ``release_1_0`` the top missed
 setup by 82.0 ps and hold by 37.7 ps, after its ECO stage had routed every
 net again from a new global route; the ECO and Vt stages of ``top_route_6v``
-close both.
+close both, and release 1.1, built by one ``make signoff`` from a clean
+checkout, meets both (+13.4 ps setup, +2.5 ps hold at FF).
