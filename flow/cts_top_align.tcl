@@ -2,6 +2,7 @@
 # at SS, which is the only corner loaded here
 source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] macro_libs.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 set out $::env(OUT_DIR)
 read_db $out/4_0_tree.odb
 read_constraints $::env(SDC_FILE)
@@ -230,22 +231,6 @@ proc clock_sinks {clock} {
         }
     }
     return $pins
-}
-proc port_registers {} {
-    set found [dict create]
-    foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set pin [get_property $path_end endpoint]
-        if {[get_property $pin is_port]} continue
-        dict set found [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set pin [get_property $path_end startpoint]
-        if {[get_property $pin is_port]} continue
-        dict set found [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    return $found
 }
 # the nets from a register's clock pin up its branch, leaf net first, ending at the clock
 # gate's output or the last net below the port

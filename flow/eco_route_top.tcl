@@ -9,33 +9,9 @@ set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# the detailed router may stop on a pin without an access point (DRT-1231) on a net that
-# was not touched: that net's wires go too, and the route is run again
+source [file join [file dirname [info script]] route_again.tcl]
 set route_args [list -output_drc $reports/5_4_route_drc.rpt -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
-proc route_again {route_args block} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
-            return
-        }
-        puts "eco: detailed route stopped: $message"
-        set names [regexp -all -inline {[^ \t]+/[^ \t/]+} $message]
-        set destroyed 0
-        foreach pin $names {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                incr destroyed
-            }
-        }
-        if {!$destroyed} {
-            error "eco: detailed route stopped and names no routed net: $message"
-        }
-        global_route -start_incremental
-        global_route -end_incremental
-    }
-    error "eco: detailed route did not finish after $attempt attempts"
-}
 route_again $route_args $block
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

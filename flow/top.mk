@@ -23,7 +23,7 @@ TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) LIB_DIR=$(TOP_LIB_DIR) OUT_DIR=$(TOP_BUIL
 	TILE_DB=$(TILE_DB) TILE_CELL_AREA=$(TILE_CELL_AREA) SDC_FILE=constraints/vbs_top_func.sdc \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-top_run = mkdir -p $(TOP_LOG) && $(TOP_ENV) $(1) > $(TOP_LOG)/$(2).log 2>&1 || (tail -30 $(TOP_LOG)/$(2).log; exit 1)
+top_run = mkdir -p $(TOP_LOG) && $(TOP_ENV) STAGE_LOG=$(TOP_LOG)/$(2).log $(1) > $(TOP_LOG)/$(2).log 2>&1 || (tail -30 $(TOP_LOG)/$(2).log; exit 1)
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top early-top ci-top top-bumps picture-top
 
@@ -105,7 +105,7 @@ final-top: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/4_0_tree.odb: $(TOP_BUILD)/3_3_place.odb flow/cts_top.tcl flow/macro_libs.tcl $(TOP_TILE_FINAL)
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/cts_top.tcl,4_0_tree)
 
-$(TOP_BUILD)/4_1_align.odb: $(TOP_BUILD)/4_0_tree.odb flow/cts_top_align.tcl
+$(TOP_BUILD)/4_1_align.odb: $(TOP_BUILD)/4_0_tree.odb flow/cts_top_align.tcl flow/port_registers.tcl
 	$(call top_run,$(TOP_ENV) openroad -no_init -exit flow/cts_top_align.tcl,4_1_align)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_align.odb flow/cts_top_repair.tcl
@@ -125,15 +125,18 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/fill.tcl
 $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl flow/macro_libs.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
-# setup misses that the route left, closed by super-low Vt swaps that keep every wire
+# late port registers and setup misses that the route left, closed by super-low Vt swaps
+# that keep every wire; port registers are trimmed from 40 ps after their mean (the bound is
+# 5% of the period, 47.15 ps)
 $(TOP_BUILD)/5_5_vt_in.spef: $(TOP_BUILD)/5_4_eco.odb flow/eco_vt_top.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) VT_STEP=extract openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt_extract)
+	$(call top_run,$(TOP_BACKEND_ENV) VT_INPUT=5_4_eco VT_STEP=extract openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt_extract)
 
-$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/macro_libs.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) VT_STEP=swap VT_SETUP_MARGIN_PS=10 openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
+$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/port_registers.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) VT_INPUT=5_4_eco VT_STEP=swap VT_SETUP_MARGIN_PS=10 PORT_TRIM_PS=40 \
+		openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_vt.odb flow/final.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_5_vt openroad -no_init -exit flow/final.tcl,6_final)
