@@ -798,7 +798,8 @@ The top's tiles clock their registers one tile insertion delay behind
 their pins. The top's own registers and SRAMs are therefore clocked late
 as well, so that the registered boundary needs few hold buffers and the
 tile's 60% rule holds in both directions. Each of ``core_clk`` and
-``cfg_clk`` is built in six steps:
+``cfg_clk`` is built in six steps at the tree stage, and trimmed in a
+seventh on the routed database:
 
 1. Each clock gate is placed at the centre of the registers it clocks. The
    tile and SRAM clock pins are taken off the net, and the tree builder
@@ -839,6 +840,12 @@ tile's 60% rule holds in both directions. Each of ``core_clk`` and
    lengthened by one buffer a round on the new estimate. Sign-off counts the
    port budgets from that mean and holds these registers within 5% of the
    period of it.
+7. On the routed database, after the ECO, each port register more than
+   40 ps after the mean of its clock's port registers has the buffers ahead
+   of it, leaf first, swapped to super-low Vt, which keeps every wire. A
+   swap stays only if the register moves earlier, the worst offset does not
+   grow and hold keeps its floor (``top_route_8``: ``u_settings.commit_last_q``
+   from +47.0 to +34.9 ps with its leaf buffer).
 
 The alignment estimates clock wires on M5. On ``top_route_4`` the tree
 stage's M5 estimate put the registers and SRAMs within 5 ps of the offsets

@@ -35,6 +35,7 @@ release_1_0 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges
 release_1_0 top     sign-off (FAIL)          -82.0    -395.8   -37.7     n/a        9     149,857 um2 core, 55.0%
 release_1_1 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_1 top     sign-off (FAIL)          +13.4    0        +2.5      219 edges  3     3 router markers, port skew 47.6 ps
+top_route_8         sign-off (FAIL)          +13.4    0        +2.5      219 edges  3     Vt trim on release_1_1, port skew 36.2 ps
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -59,6 +60,9 @@ The records:
 * ``release_1_1.rst``: release 1.1, the flow of ``top_route_6v`` built
   from a clean checkout by one ``make signoff``, the hand-off and the
   ``--release`` runs.
+* ``top_route_8.rst``: the markers and the late port register of release
+  1.1, a stage that routed the marked nets again (stopped, removed) and the
+  Vt stage's trim of late port registers.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.

@@ -39,6 +39,18 @@ stage by stage (`top_route_6v`) had routed without a marker and with a port
 skew of 46.0 ps, so its route and port skew do not repeat exactly from one
 build to the next.
 
+After the release, the Vt stage trims port registers that routing leaves
+late (commit 5210a2a). On release 1.1's database (`top_route_8`,
+`runs/top_route_8.rst`) it moved `u_settings.commit_last_q` from +47.0 to
++34.9 ps with one leaf buffer, and the top's whole `signoff run` then
+passes `clocks` with a port skew of 36.2 ps and FAILs only on routing and
+LVS, from the three markers at the keep-out's corner. A stage that routed
+the marked nets again rerouted every net, as the detailed router does in
+any ECO, and left 29 markers, 16 of them at the same corner; it was
+stopped and removed. The corner needs a routing margin around the keep-out
+in the floorplan and a new top run. `top_route_8` has not been rebuilt by
+one `make signoff` from a clean checkout.
+
 Release 1.0 is commit 9cb993b (tag `v1.0`, `runs/release_1_0.rst`). At
 that release `vbs_tile` was OPEN on the mutant score alone, and `vbs_top`
 FAILed on routing, DRC and LVS, setup (-82.0 ps), hold (-37.7 ps), slew and
@@ -68,7 +80,7 @@ synthesis.
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_1`, af9846f |
 | SLVT share | at most 35% | 0.1% in the tile, 0.4% of the top's own cells, 0.2% in the block | `check-final` in `release_1_1`, af9846f |
 | top setup and hold, routed | at least 0 | +13.4 ps (SS setup), +12.9 ps (SS hold), +11.4 ps (TT hold), +2.5 ps (FF hold) | `release_1_1`, af9846f |
-| top port skew | at most 47.15 ps | **47.6 ps** (`u_settings.commit_last_q`, SS) | `release_1_1`, af9846f |
+| top port skew | at most 47.15 ps | **47.6 ps** (`u_settings.commit_last_q`, SS); 36.2 ps after the Vt stage's trim | `release_1_1`, af9846f; `top_route_8`, 5210a2a |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_1`, af9846f |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.1% | `check-final-top` in `release_1_1`, af9846f |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | -23.6 to +20.2 ps, **skew 109.4 ps** at SS; FF not run | `clock-report` in `release_1_1`, af9846f |
@@ -78,7 +90,7 @@ synthesis.
 | top DRC | clean | clean on the 320 windows of the deck's draw | `release_1_1`, af9846f |
 | top routing and LVS | clean | **3 router markers, 1 short** (VSS to `net9143`) at the keep-out's north-east corner | `release_1_1`, af9846f |
 | block power (workload run, TT) | none | 236.0 mW | `release_1_1`, af9846f |
-| CI run time | about 20 minutes | 765 s; 1,395 s on 6 cores (longest lane, top mutants) | the landing CI of 48e430f; a clean clone of af9846f with an empty HOME and `CI_CORES=6` |
+| CI run time | about 20 minutes | 765 s; 1,395 s on 6 cores; 2,037 s on 4 cores (longest lane, top mutants) | the landing CI of 48e430f; clean clones of af9846f (`CI_CORES=6`) and 5210a2a (`CI_CORES=4`) with an empty HOME, both 8 of 8 passed |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_1`, af9846f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
@@ -141,5 +153,5 @@ port skew misses of release 1.1 are failures, not pending items. In short:
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
 | top routing and LVS | at release 1.1 the ECO stage's route left 3 markers at the keep-out's north-east corner, one of them a short to VSS (`runs/release_1_1.rst`); `top_route_6v`, built stage by stage from the same flow, had none |
-| top port skew | 47.6 ps against 47.15 ps at release 1.1 (`u_settings.commit_last_q`); 46.0 ps in `top_route_6v` |
+| top port skew | 47.6 ps against 47.15 ps at release 1.1 (`u_settings.commit_last_q`); 36.2 ps with the Vt stage's trim of 5210a2a on the same database (`top_route_8`), not yet rebuilt from a clean checkout |
 | top clock report | the routed core_clk registers spread over 109.4 ps at SS against 100 ps at release 1.1 (108.8 ps and -30.6 ps at FF in `top_route_6v`); the late end is the registers behind `g_feeder[6]`'s pass gate, and a wider alignment that reached them at the tree stage routed worse (`top_route_7`) |
