@@ -2,7 +2,7 @@ TOP_BUILD ?= build/vbs_top
 PICTURE_DIR ?= build/pictures
 PICTURE_TOP_DB ?= $(TOP_BUILD)/6_final.odb
 PICTURE_TILE_DB ?= build/vbs_tile/6_final.odb
-PICTURE_TOP_RUN ?= top_route_6v
+PICTURE_TOP_RUN ?= top_route_8
 PICTURE_TILE_RUN ?= tile_route_2
 
 picture_boxes = openroad -python -no_init -exit flow/picture_units.py $(1) $(2) > $(2).log 2>&1 || (tail -30 $(2).log; exit 1)

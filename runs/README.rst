@@ -74,7 +74,8 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``tile_route_2`` and ``top_route_4`` with the cells coloured by unit, the
+``tile_route_2`` and ``top_route_8`` (the top of release 1.1 with its Vt
+stage's trim) with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.
