@@ -106,15 +106,28 @@ design.evalTclString(f"source {platform}/openRoad/make_tracks.tcl")
 core_x0, core_y0 = margin, margin
 core_x1, core_y1 = margin + core_w, margin + core_h
 
-# tsv keep-out, blocking placement and every routing layer
+# tsv keep-out, blocking every routing layer
+# each layer's obstruction reaches outward to that layer's nearest tracks, so that no wire or
+# via beside it stands off the grid (release 1.1 left a via overlapping the square's
+# north-east corner by 2 nm, which the router did not clear)
 ko_x0 = round(0.30 * die_w - keepout / 2, 3)
 ko_y0 = round(0.55 * die_h - keepout / 2, 3)
 ko_x1, ko_y1 = ko_x0 + keepout, ko_y0 + keepout
 ko = [dbu_of(v) for v in (ko_x0, ko_y0, ko_x1, ko_y1)]
-odb.dbBlockage_create(block, *ko)
+
+
+def outward(positions, low, high):
+    return max(p for p in positions if p <= low), min(p for p in positions if p >= high)
+
+
 for layer in tech.getDB().getTech().getLayers():
     if layer.getType() == "ROUTING" and re.fullmatch(r"M\d", layer.getName()):
-        odb.dbObstruction_create(block, layer, *ko)
+        tracks = block.findTrackGrid(layer)
+        if tracks is None:
+            sys.exit(f"floorplan: no tracks on {layer.getName()}")
+        x0, x1 = outward(tracks.getGridX(), ko[0], ko[2])
+        y0, y1 = outward(tracks.getGridY(), ko[1], ko[3])
+        odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
 print(f"floorplan: keep-out {ko_x0:.3f} {ko_y0:.3f} {ko_x1:.3f} {ko_y1:.3f}")
 
 
@@ -210,6 +223,36 @@ if faults:
     print("\n".join(f"floorplan fault: {f}" for f in faults))
     sys.exit(1)
 
+# placement around the keep-out
+# the blockage covers the keep-out and a halo of keepout_halo on the row and site grid, so that
+# no cell's pins stand beside the obstruction; a gap between the halo and a macro narrower than
+# keepout_sliver is blocked too, since such a sliver filled with repeaters and left the
+# routing around the keep-out's corner short of tracks (release 1.1: 3.8 um of rows east of
+# it held 80 repeaters, and the route ended with 3 markers at that corner)
+keepout_halo = 4 * row_h
+keepout_sliver = 6.0
+halo = [core_x0 + site_w * ((ko_x0 - keepout_halo - core_x0) // site_w),
+        core_y0 + row_h * ((ko_y0 - keepout_halo - core_y0) // row_h),
+        core_x0 + site_w * -(-(ko_x1 + keepout_halo - core_x0) // site_w),
+        core_y0 + row_h * -(-(ko_y1 + keepout_halo - core_y0) // row_h)]
+placement_blocked = [halo]
+for inst in macros:
+    b = box(inst)
+    y_low, y_high = max(b[1], halo[1]), min(b[3], halo[3])
+    x_low, x_high = max(b[0], halo[0]), min(b[2], halo[2])
+    if y_high > y_low and 0 < b[0] - halo[2] < keepout_sliver:
+        placement_blocked.append([halo[2], y_low, b[0], y_high])
+    if y_high > y_low and 0 < halo[0] - b[2] < keepout_sliver:
+        placement_blocked.append([b[2], y_low, halo[0], y_high])
+    if x_high > x_low and 0 < b[1] - halo[3] < keepout_sliver:
+        placement_blocked.append([x_low, halo[3], x_high, b[1]])
+    if x_high > x_low and 0 < halo[1] - b[3] < keepout_sliver:
+        placement_blocked.append([x_low, b[3], x_high, halo[1]])
+placement_blocked = [[dbu_of(v) for v in b] for b in placement_blocked]
+for b in placement_blocked:
+    odb.dbBlockage_create(block, *b)
+    print(f"floorplan: placement blocked {' '.join(f'{um(v):.3f}' for v in b)}")
+
 # pins
 # north and south pins lie only above the tile channels, whose rows take their buffers
 channel = [(box(tiles[c])[2], box(tiles[c + 1])[0]) for c in range(3)]
@@ -224,21 +267,22 @@ set_io_pin_constraint -region bottom:{channel[2][0]:.3f}-{channel[2][1]:.3f} -pi
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 1 -min_distance_in_tracks {" ".join(excluded)}
 """)
 
-# rows cut around the keep-out, since tapcell cuts them only around macros
-for row in list(block.getRows()):
-    r = row.getBBox()
-    if r.xMax() <= ko[0] or r.xMin() >= ko[2] or r.yMax() <= ko[1] or r.yMin() >= ko[3]:
-        continue
-    name, row_site, orient = row.getName(), row.getSite(), row.getOrient()
-    width = row_site.getWidth()
-    left_sites = (ko[0] - r.xMin()) // width
-    right_start = r.xMin() + -(-(ko[2] - r.xMin()) // width) * width
-    right_sites = (r.xMax() - right_start) // width
-    odb.dbRow.destroy(row)
-    if left_sites > 0:
-        odb.dbRow_create(block, f"{name}_west", row_site, r.xMin(), r.yMin(), orient, "HORIZONTAL", left_sites, width)
-    if right_sites > 0:
-        odb.dbRow_create(block, f"{name}_east", row_site, right_start, r.yMin(), orient, "HORIZONTAL", right_sites, width)
+# rows cut around the keep-out's placement blockages, since tapcell cuts them only around macros
+for cut in placement_blocked:
+    for row in list(block.getRows()):
+        r = row.getBBox()
+        if r.xMax() <= cut[0] or r.xMin() >= cut[2] or r.yMax() <= cut[1] or r.yMin() >= cut[3]:
+            continue
+        name, row_site, orient = row.getName(), row.getSite(), row.getOrient()
+        width = row_site.getWidth()
+        left_sites = max(0, (cut[0] - r.xMin()) // width)
+        right_start = r.xMin() + -(-(cut[2] - r.xMin()) // width) * width
+        right_sites = max(0, (r.xMax() - right_start) // width)
+        odb.dbRow.destroy(row)
+        if left_sites > 0:
+            odb.dbRow_create(block, f"{name}_west", row_site, r.xMin(), r.yMin(), orient, "HORIZONTAL", left_sites, width)
+        if right_sites > 0:
+            odb.dbRow_create(block, f"{name}_east", row_site, right_start, r.yMin(), orient, "HORIZONTAL", right_sites, width)
 
 # taps
 design.evalTclString("tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L "

@@ -79,16 +79,28 @@ def check_outline(design, block):
         f"(target {TARGETS['aspect']} +/- {TARGETS['aspect_tolerance']})"
 
 
+def covers(box, wanted):
+    return box[0] <= wanted[0] + 1e-6 and box[1] <= wanted[1] + 1e-6 and \
+        box[2] >= wanted[2] - 1e-6 and box[3] >= wanted[3] - 1e-6
+
+
+def beyond(box, wanted):
+    return max(wanted[0] - box[0], wanted[1] - box[1], box[2] - wanted[2], box[3] - wanted[3])
+
+
 def check_keepout(design, block):
     wanted = keepout_box(block)
     faults = []
-    placement = [box_um(block, b.getBBox()) for b in block.getBlockages()]
-    if not any(max(abs(p - w) for p, w in zip(box, wanted)) < 0.01 for box in placement):
-        faults.append(f"no placement blockage at {[round(v, 3) for v in wanted]}")
+    # a hard placement blockage covers the keep-out (it may reach beyond it), and each routing
+    # layer's obstruction covers it and reaches at most 0.1 um beyond it (out to the layer's tracks)
+    placement = [box_um(block, b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
+    if not any(covers(box, wanted) for box in placement):
+        faults.append(f"no placement blockage covers {[round(v, 3) for v in wanted]}")
     layers = [layer.getName() for layer in design.getDb().getTech().getLayers()
               if layer.getType() == "ROUTING" and re.fullmatch(r"M\d", layer.getName())]
     blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
-               if max(abs(p - w) for p, w in zip(box_um(block, o.getBBox()), wanted)) < 0.01}
+               if covers(box_um(block, o.getBBox()), wanted)
+               and beyond(box_um(block, o.getBBox()), wanted) <= 0.1 + 1e-6}
     missing = [layer for layer in layers if layer not in blocked]
     if missing:
         faults.append(f"no routing blockage on {', '.join(missing)}")
