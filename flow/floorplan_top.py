@@ -228,7 +228,7 @@ if faults:
 # no cell's pins stand beside the obstruction; a gap between the halo and a macro narrower than
 # keepout_sliver is blocked too, since such a sliver filled with repeaters and left the
 # routing around the keep-out's corner short of tracks (release 1.1: 3.8 um of rows east of
-# it held 80 repeaters, and the route ended with 3 markers at that corner)
+# it held 203 repeaters, and the route ended with 3 markers at that corner)
 keepout_halo = 4 * row_h
 keepout_sliver = 6.0
 halo = [core_x0 + site_w * ((ko_x0 - keepout_halo - core_x0) // site_w),
