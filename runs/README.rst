@@ -36,6 +36,9 @@ release_1_0 top     sign-off (FAIL)          -82.0    -395.8   -37.7     n/a    
 release_1_1 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_1 top     sign-off (FAIL)          +13.4    0        +2.5      219 edges  3     3 router markers, port skew 47.6 ps
 top_route_8         sign-off (FAIL)          +13.4    0        +2.5      219 edges  3     Vt trim on release_1_1, port skew 36.2 ps
+top_route_9         detailed route, stopped  +14.5    0        -6.7      0 edges    n/a   keep-out border, 40 congestion rounds
+release_1_2 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_2 top     sign-off (FAIL)          +34.1    0        +2.6      0 edges    9     markers in pair channel 1, hold -0.7 ps at SS
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -63,6 +66,11 @@ The records:
 * ``top_route_8.rst``: the markers and the late port register of release
   1.1, a stage that routed the marked nets again (stopped, removed) and the
   Vt stage's trim of late port registers.
+* ``top_route_9.rst``: the keep-out's new border in the floorplan and the
+  top's global route without overflow.
+* ``release_1_2.rst``: release 1.2, the flow with the keep-out's border
+  built from a clean checkout by one ``make signoff``, the new place of the
+  router's markers and the register file's drift into the band.
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.
