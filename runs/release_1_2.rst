@@ -176,9 +176,19 @@ DRC spacing error and the LVS shorts lie in the same channel, which holds
 56% of standard cells. The hold miss at ``u_ingest.low_q[78]`` and flat
 timing's one endpoint are 0.7 and 1.3 ps.
 
-Next: a placement region at the south edge for the register file, as the
-collector's output stage has at the east edge, and a density bound in tile
-1's pair channel, judged at global route. A trial of the ECO route with 30
+Next: the register file kept at the south edge, as the collector's output
+stage is kept at the east edge, and a density bound in tile 1's pair
+channel, judged at global route. The first is in the flow since this
+release: the placement stage moves every ``u_regs`` cell into the gap of
+the lower SRAM row above the AXI4-Lite pins (212.6 to 247.6 um in x, from
+the south tiles at 106.65 um to the upper row at 175.3 um, 5 um inside its
+edges) before legalizing. On this release's floorplan (run
+``top_place_11``, to placement only) it moved 82 of 171 cells, the
+read-data registers then lie between 109 and 173 um, the own port-register
+check passes on the placed database (``s_axil_*`` registers within 171.3 um
+of the south edge, bound 175.3 um) and setup stays at +22.5 ps. A fence
+region for the same cells made global placement diverge (GPL-0304) and was
+not kept. Neither change has been routed. A trial of the ECO route with 30
 iterations in place of 10 on this run's database was started once this
 run's ECO stage had ended; it had not finished when this record was
 written.
