@@ -93,9 +93,11 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 # M6 is the only horizontal layer over the SRAMs and the tiles, so it keeps most of its tracks
 # after repair the global route kept 247 overflowed edges at ten congestion iterations and
 # cleared them at forty
+# the ECO's detailed route on release 1.2 ended with 9 markers at its tenth iteration and
+# with none at its fifteenth, so both detailed routes get up to thirty
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
 	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=40 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=1 \
-	DETAILED_ROUTE_END_ITER=10 GRT_SLEW_MARGIN=20 HOLD_SETUP_MARGIN_PS=15
+	DETAILED_ROUTE_END_ITER=30 GRT_SLEW_MARGIN=20 HOLD_SETUP_MARGIN_PS=15
 TOP_TILE_FINAL := $(TILE_ABSTRACT)/vbs_tile_SS.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib $(TILE_ABSTRACT)/vbs_tile.lef
 
 .PHONY: cts-top route-top final-top

@@ -39,6 +39,7 @@ top_route_8         sign-off (FAIL)          +13.4    0        +2.5      219 edg
 top_route_9         detailed route, stopped  +14.5    0        -6.7      0 edges    n/a   keep-out border, 40 congestion rounds
 release_1_2 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_2 top     sign-off (FAIL)          +34.1    0        +2.6      0 edges    9     markers in pair channel 1, hold -0.7 ps at SS
+top_eco_10          ECO route, 0 markers     n/a      n/a      n/a       n/a        0     release_1_2 ECO, 30 iterations
 top_place_11        placement                +22.5    0        n/a       n/a        n/a   register file kept above its pins
 =================== ======================== ======== ======== ========= ========== ===== =====================
 

@@ -189,9 +189,13 @@ check passes on the placed database (``s_axil_*`` registers within 171.3 um
 of the south edge, bound 175.3 um) and setup stays at +22.5 ps. A fence
 region for the same cells made global placement diverge (GPL-0304) and was
 not kept. Neither change has been routed. A trial of the ECO route with 30
-iterations in place of 10 on this run's database was started once this
-run's ECO stage had ended; it had not finished when this record was
-written.
+iterations in place of 10 on this run's ECO database (``top_eco_10``,
+8 threads) repeated the release's markers through its ninth iteration
+(13,634 after the first, 21 after the ninth; the release's tenth and last
+ended at 9) and then read 21, 9, 9, 1, 1 and 0 after its tenth to
+fifteenth iterations, where the router stops. Both detailed
+routes of the top now get up to 30 iterations; the rest of that trial's
+stage was not judged.
 
 Hand-off
 --------
