@@ -115,48 +115,6 @@ foreach inst [lsort -unique $stage] {
 }
 puts "collector output stage registers moved east: $moved of [llength [lsort -unique $stage]]"
 
-# register file above its pins
-# timing-driven placement once pulled a third of the read data registers 190 um up into tile 1's
-# pair channel, so every cell of the register file moves into the gap of the lower SRAM row
-# above the AXI4-Lite pins, between the south tiles and the upper SRAM row
-set axil_x {}
-foreach bterm [$block getBTerms] {
-    if {[string match s_axil_* [$bterm getName]]} {
-        lappend axil_x [[$bterm getBBox] xCenter]
-    }
-}
-set pins_x [expr {([tcl::mathfunc::min {*}$axil_x] + [tcl::mathfunc::max {*}$axil_x]) / 2}]
-set regs_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set master [[$inst getMaster] getName]
-    if {$master eq "vbs_tile" && [$box yMax] < [$die yCenter]} {
-        lset regs_box 1 [expr {max([lindex $regs_box 1], [$box yMax])}]
-    } elseif {$master eq "fakeram7_64x256" && [$box yMin] > [$die yCenter]} {
-        lset regs_box 3 [expr {min([lindex $regs_box 3], [$box yMin])}]
-    } elseif {$master eq "fakeram7_64x256" && [$box xMax] <= $pins_x} {
-        lset regs_box 0 [expr {max([lindex $regs_box 0], [$box xMax])}]
-    } elseif {$master eq "fakeram7_64x256" && [$box xMin] >= $pins_x} {
-        lset regs_box 2 [expr {min([lindex $regs_box 2], [$box xMin])}]
-    }
-}
-lassign $regs_box x0 y0 x1 y1
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-set moved 0
-set members 0
-foreach inst [$block getInsts] {
-    if {![string match u_regs.* [$inst getName]]} continue
-    incr members
-    set cell [$inst getBBox]
-    set x [expr {min(max([$cell xMin], $x0 + $margin), $x1 - $margin - [$cell getDX])}]
-    set y [expr {min(max([$cell yMin], $y0 + $margin), $y1 - $margin - [$cell getDY])}]
-    if {$x != [$cell xMin] || $y != [$cell yMin]} {
-        $inst setLocation $x $y
-        incr moved
-    }
-}
-puts "register file cells moved into [lmap v $regs_box {expr {$v / 1000.0}}]: $moved of $members"
-
 # legal placement
 detailed_placement
 optimize_mirroring

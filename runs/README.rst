@@ -40,7 +40,7 @@ top_route_9         detailed route, stopped  +14.5    0        -6.7      0 edges
 release_1_2 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_2 top     sign-off (FAIL)          +34.1    0        +2.6      0 edges    9     markers in pair channel 1, hold -0.7 ps at SS
 top_eco_10          ECO route, 0 markers     n/a      n/a      n/a       n/a        0     release_1_2 ECO, 30 iterations
-top_place_11        placement                +22.5    0        n/a       n/a        n/a   register file kept above its pins
+top_place_11        global route             -18.9    -33.3    -15.5     0 edges    n/a   register file moved above its pins, removed
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

@@ -178,17 +178,18 @@ timing's one endpoint are 0.7 and 1.3 ps.
 
 Next: the register file kept at the south edge, as the collector's output
 stage is kept at the east edge, and a density bound in tile 1's pair
-channel, judged at global route. The first is in the flow since this
-release: the placement stage moves every ``u_regs`` cell into the gap of
-the lower SRAM row above the AXI4-Lite pins (212.6 to 247.6 um in x, from
-the south tiles at 106.65 um to the upper row at 175.3 um, 5 um inside its
-edges) before legalizing. On this release's floorplan (run
-``top_place_11``, to placement only) it moved 82 of 171 cells, the
-read-data registers then lie between 109 and 173 um, the own port-register
-check passes on the placed database (``s_axil_*`` registers within 171.3 um
-of the south edge, bound 175.3 um) and setup stays at +22.5 ps. A fence
-region for the same cells made global placement diverge (GPL-0304) and was
-not kept. Neither change has been routed. A trial of the ECO route with 30
+channel, judged at global route. A first step, which moved every ``u_regs`` cell
+into the gap of the lower SRAM row above the AXI4-Lite pins (212.6 to
+247.6 um in x, from the south tiles at 106.65 um to the upper row at 175.3
+um, 5 um inside its edges) before legalizing, was tried on this release's
+floorplan (run ``top_place_11``). It moved 82 of 171 cells, and the own
+port-register check passed on the placed database (``s_axil_*`` registers
+within 171.3 um of the south edge, bound 175.3 um) with setup at +22.5 ps,
+but the global route that followed missed setup by 18.9 ps (TNS -33.3 ps)
+and hold by 15.5 ps after repair, against +14.5 and -6.7 ps for this
+release, with no overflow. The step was removed again; the failing paths
+were not read. A fence region for the same cells made global placement
+diverge (GPL-0304). A trial of the ECO route with 30
 iterations in place of 10 on this run's ECO database (``top_eco_10``,
 8 threads) repeated the release's markers through its ninth iteration
 (13,634 after the first, 21 after the ninth; the release's tenth and last
@@ -203,5 +204,6 @@ Hand-off
 ``make signoff`` returned 2 at 15:36, 11,018 s after the second start and
 15,083 s after the first. ``make handoff RUN_NAME=release_1_2`` then wrote
 every view of both levels in 134 s; its list names commit be97a93 without
-``-dirty``. The top's ``signoff run --release`` followed and had not ended
-when this record was written.
+``-dirty``. The top's ``signoff run --release`` followed: **FAIL**, 23
+groups passed; failed: routing, drc, lvs, slack, clocks, electrical and
+levels, with the items of the ``--record`` run (2,284 s).

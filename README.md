@@ -153,5 +153,5 @@ pending items. In short:
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
 | top routing, LVS and DRC | at release 1.2 the ECO stage's route left 9 markers in tile 1's pair channel, the densest placement of the top (56% of the channel in cells, 12% to 26% in the others); release 1.1's markers at the keep-out's corner are gone; on release 1.2's ECO database the same route with 30 iterations in place of 10 ended with no marker at its fifteenth (`top_eco_10`), and the flow now allows 30 (`runs/release_1_2.rst`) |
-| register file placement | global placement moved 32 of `u_regs.rdata_q` and `u_regs.address_held_q` 109 to 196 um up from the south edge: the own port-register check fails, and the clock slew at TT is 71.5 ps against 60 ps at `address_held_q`; since dcdf591 the placement stage keeps the register file in the lower SRAM row's gap above its pins, and the check passes on that placed database (`top_place_11`, not yet routed) |
+| register file placement | global placement moved 32 of `u_regs.rdata_q` and `u_regs.address_held_q` 109 to 196 um up from the south edge: the own port-register check fails, and the clock slew at TT is 71.5 ps against 60 ps at `address_held_q`; a placement step that moved it into the lower SRAM row's gap above its pins passed the check after placement but missed setup by 18.9 ps at global route, and was removed (`top_place_11`) |
 | top hold and slew | hold -0.7 ps at SS (`s_axis_tdata[78]` to `u_ingest.low_q[78]`), flat timing -1.3 ps at one endpoint; slew 359 ps on a repeater at the keep-out border's north edge |
