@@ -115,6 +115,60 @@ foreach inst [lsort -unique $stage] {
 }
 puts "collector output stage registers moved east: $moved of [llength [lsort -unique $stage]]"
 
+# register file's port registers south of the upper SRAM row
+# timing-driven placement once pulled a third of the read data registers up to 196 um into
+# tile 1's pair channel, beyond the upper row's south edge at 175.3 um, where their cfg_clk
+# leaf broke the clock slew limit. The register behind each s_axil output and every register
+# that an s_axil input reaches, where it lies north of that edge less 5 um, moves into the
+# gap of the lower SRAM row above the AXI4-Lite pins. Moving the whole register file there
+# instead (82 of 171 cells) displaced the ingest's input logic and cost 33 ps of setup.
+set axil_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match s_axil_* [$bterm getName]]} {
+        lappend axil_x [[$bterm getBBox] xCenter]
+    }
+}
+set pins_x [expr {([tcl::mathfunc::min {*}$axil_x] + [tcl::mathfunc::max {*}$axil_x]) / 2}]
+set gap [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    if {$master eq "vbs_tile" && [$box yMax] < [$die yCenter]} {
+        lset gap 1 [expr {max([lindex $gap 1], [$box yMax])}]
+    } elseif {$master eq "fakeram7_64x256" && [$box yMin] > [$die yCenter]} {
+        lset gap 3 [expr {min([lindex $gap 3], [$box yMin])}]
+    } elseif {$master eq "fakeram7_64x256" && [$box xMax] <= $pins_x} {
+        lset gap 0 [expr {max([lindex $gap 0], [$box xMax])}]
+    } elseif {$master eq "fakeram7_64x256" && [$box xMin] >= $pins_x} {
+        lset gap 2 [expr {min([lindex $gap 2], [$box xMin])}]
+    }
+}
+lassign $gap x0 y0 x1 y1
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set stage {}
+foreach bterm [$block getBTerms] {
+    if {![string match s_axil_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend stage {*}[port_register [$bterm getNet]]
+    } else {
+        lappend stage {*}[cone_registers [$bterm getNet]]
+    }
+}
+set stage [lsort -unique $stage]
+set moved 0
+foreach inst $stage {
+    set cell [$inst getBBox]
+    if {[$cell yMax] <= $y1 - $margin} continue
+    set x [expr {min(max([$cell xMin], $x0 + $margin), $x1 - $margin - [$cell getDX])}]
+    set y [expr {min(max([$cell yMin], $y0 + $margin), $y1 - $margin - [$cell getDY])}]
+    $inst setLocation $x $y
+    incr moved
+}
+if {![llength $stage]} {
+    error "place: no register file port registers found"
+}
+puts "register file port registers moved into [lmap v $gap {expr {$v / 1000.0}}]: $moved of [llength $stage]"
+
 # legal placement
 detailed_placement
 optimize_mirroring
