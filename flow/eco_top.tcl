@@ -13,12 +13,17 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_4_eco_in.spef
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# the parasitics come before the constraints, as at sign-off: the input and output budgets
+# count from the register nearest the mean clock arrival, chosen as the constraints are read;
+# read before the parasitics, the choice at SS on release 1.2 was a register clocked 8.5 ps
+# later than the one chosen with them, and an input path repaired to 10 ps of hold missed
+# by 0.7 ps at sign-off
 foreach corner $corners {
     read_spef -corner $corner $out/5_4_eco_in.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
@@ -66,9 +71,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 
 # repair_design judges a routed net by its placement estimate and leaves the detours of
-# the detailed route over the limit, so the buffers that drive such nets on the extracted
-# wires, within 10% of the limit, are upsized
-set_max_transition 288 [current_design]
+# the detailed route over the limit, so the buffers and inverters that drive such nets on
+# the extracted wires, within 20% of the limit, are upsized. Within 10% and buffers alone
+# left two pins at 321 and 359 ps at sign-off on release 1.2: a net that the route after
+# this stage lengthened, and one driven by an inverter (INVx4, 130 um to three loads).
+set_max_transition 256 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -90,16 +97,19 @@ foreach line [split $slew_report \n] {
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
-        if {[string match BUF* [get_property $cell ref_name]] && [get_property $cell ref_name] ne "BUFx12f_ASAP7_75t_L"} {
-            dict set drivers [get_full_name $cell] $cell
+        set ref [get_property $cell ref_name]
+        if {[string match BUF* $ref] && $ref ne "BUFx12f_ASAP7_75t_L"} {
+            dict set drivers [get_full_name $cell] [list $cell BUFx12f_ASAP7_75t_L]
+        } elseif {[regexp {^INVx[0-9]+_} $ref] && $ref ne "INVx13_ASAP7_75t_L"} {
+            dict set drivers [get_full_name $cell] [list $cell INVx13_ASAP7_75t_L]
         }
     }
 }
-dict for {name cell} $drivers {
-    replace_cell $cell BUFx12f_ASAP7_75t_L
+dict for {name replacement} $drivers {
+    replace_cell {*}$replacement
     incr upsized
 }
-puts "eco: $upsized buffers driving nets near the slew limit upsized"
+puts "eco: $upsized buffers and inverters driving nets near the slew limit upsized"
 # setup on the extracted routes can read below the global route's estimate; super-low Vt
 # is free for it, as at global routing
 unset_dont_use *_ASAP7_75t_SL

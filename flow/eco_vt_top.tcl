@@ -26,12 +26,14 @@ proc wire_length {} {
     return $length
 }
 set length_before [wire_length]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# parasitics before constraints, as at sign-off, so that the budgets' reference registers
+# are chosen on the extracted clock arrivals
 foreach corner $corners {
     read_spef -corner $corner $out/5_5_vt_in.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

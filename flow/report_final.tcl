@@ -4,11 +4,13 @@ set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
 read_db $out/6_final.odb
+# parasitics before constraints, as at sign-off, so that the budgets' reference registers
+# are chosen on the extracted clock arrivals
+read_spef $out/6_final.spef
 set ::clock_tree_built 1
 set mode $::env(MODE)
 read_constraints $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/6_final.spef
 set tag 6_${mode}_$corner
 report_tns > $reports/$tag.rpt
 report_worst_slack -max >> $reports/$tag.rpt
