@@ -41,6 +41,8 @@ release_1_2 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges
 release_1_2 top     sign-off (FAIL)          +34.1    0        +2.6      0 edges    9     markers in pair channel 1, hold -0.7 ps at SS
 top_eco_10          ECO route, 0 markers     n/a      n/a      n/a       n/a        0     release_1_2 ECO, 30 iterations
 top_place_11        global route             -18.9    -33.3    -15.5     0 edges    n/a   register file moved above its pins, removed
+top_place_12        global route             -16.5    -27.4    -22.2     0 edges    n/a   port registers only moved, check passes
+top_eco_12          ECO repair, not routed   +1.9     n/a      +10.0     n/a        n/a   release_1_2 routed DB, reference order
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -73,6 +75,9 @@ The records:
 * ``release_1_2.rst``: release 1.2, the flow with the keep-out's border
   built from a clean checkout by one ``make signoff``, the new place of the
   router's markers and the register file's drift into the band.
+* ``top_place_12.rst``: the register file's port registers moved above
+  their pins (``top_place_12``), and the ECO stage's reference registers
+  and slew upsizing (``top_eco_12``).
 * ``top_closure.rst``: the top's second pass (``top_trial_a``,
   ``top_route_3`` and its ECO ``top_route_4``), with the causes of the first run's misses and their
   fixes.
