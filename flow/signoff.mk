@@ -17,9 +17,11 @@ signoff-top: final-top signoff-tile
 
 OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-timing flat-accumulators
 
+# each check keeps going past a failing part (flat timing's SS corner, say), so that
+# every part of it runs and reports
 own-checks: final-top
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo "$$check failed" >> build/signoff/failed; done
+	  $(MAKE) --no-print-directory -k $$check || echo "$$check failed" >> build/signoff/failed; done
 
 # the project's own checks on the routed levels
 CLOCK_REPORT = $(OPENROAD) scripts/clock_report.tcl
