@@ -110,14 +110,121 @@ dict for {name replacement} $drivers {
     incr upsized
 }
 puts "eco: $upsized buffers and inverters driving nets near the slew limit upsized"
+
+# Upsizing does not cure a wire's own delay. On release 1.3 three repeater nets of the
+# band ran from x 200 to x 60 um at y 194 um around the keep-out, routed 255 to 260 um
+# for 140 um between their pins, and their loads read up to 410 ps at SS, 398 ps at FF.
+# Each net of that list whose routed wire is over 150 um and over 1.5 times the half
+# perimeter of its pins gets a buffer halfway between its driver and its loads; legalizing
+# moves one that falls in a blockage to the nearest free row.
+# routed length of a wire in database units, from its paths' points (a branch's first
+# segment from its junction is left out, so the length is at most the true one)
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last]} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + \
+                                      abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return $length
+}
+set split 0
+dict for {name replacement} $drivers {
+    set inst [sta::sta_to_db_inst [lindex $replacement 0]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set xs {}
+        set ys {}
+        set loads {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] ok x y
+            if {!$ok} {
+                set box [[$pin getInst] getBBox]
+                set x [$box xCenter]
+                set y [$box yCenter]
+            }
+            lappend xs $x
+            lappend ys $y
+            if {$pin ne $iterm} { lappend loads $x $y }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set length [expr {[wire_length [$net getWire]] / double($dbu)}]
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$length <= 150 || $length <= 1.5 * $span} continue
+        lassign [$iterm getAvgXY] ok dx dy
+        if {!$ok} {
+            set dx [[$inst getBBox] xCenter]
+            set dy [[$inst getBBox] yCenter]
+        }
+        set lx 0
+        set ly 0
+        foreach {x y} $loads {
+            set lx [expr {$lx + $x}]
+            set ly [expr {$ly + $y}]
+        }
+        set count [expr {[llength $loads] / 2}]
+        set mx [expr {($dx + $lx / $count) / 2.0 / $dbu}]
+        set my [expr {($dy + $ly / $count) / 2.0 / $dbu}]
+        set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+                          -location [list $mx $my] -buffer_name eco_split_$split]
+        set buffer [expr {$inserted eq "" ? "NULL" : [sta::sta_to_db_inst $inserted]}]
+        if {$buffer eq "NULL"} {
+            error "eco: the buffer for [$net getName] was not inserted"
+        }
+        lassign [$buffer getLocation] bx by
+        puts [format "eco: %s routed %.1f um for %.1f um between its pins, buffer at (%.1f, %.1f) um" \
+                  [$net getName] $length $span [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        incr split
+    }
+}
+puts "eco: $split detoured nets split by a buffer"
 # setup on the extracted routes can read below the global route's estimate; super-low Vt
 # is free for it, as at global routing
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100 -setup_margin 15
 set_dont_use *_ASAP7_75t_SL
+# The data inputs get a further margin: flat timing of both levels takes the budgets'
+# reference register at the mean arrival over the tiles' registers too, which on release
+# 1.3 was clocked 10.2 ps earlier than the top's own, and two paths from s_axis_tdata missed hold
+# there by up to 2.5 ps while the top's sign-off passed. For this repair the minimum
+# delays of the data and scan inputs, from the SDC's own reference registers, are lowered
+# by INPUT_HOLD_MARGIN_PS and restored after it. The stream's control inputs (tvalid,
+# tlast, tuser) and m_axis_tready are left out: their paths hold the top's least setup
+# slack, and with them the repair left setup at -7.2 ps on release 1.3's database.
+proc input_min_delay {delay} {
+    foreach name {core cfg lite_in scan_core_in} {
+        if {![info exists ::$name]} {
+            error "eco: the SDC set no $name, so the input hold margin cannot be applied"
+        }
+    }
+    set_input_delay {*}$::core -min $delay [get_ports {s_axis_tdata[*]}]
+    set_input_delay {*}$::core -min $delay $::scan_core_in
+    set_input_delay {*}$::cfg -min $delay $::lite_in
+    set_input_delay {*}$::cfg -min $delay [get_ports {scan_in[19]}]
+}
+input_min_delay [expr {-$::env(INPUT_HOLD_MARGIN_PS)}]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
 }
+input_min_delay 0
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
