@@ -11,12 +11,12 @@ SPAD die. The design and its derivations are in the Hallein-VBS
 specification, and the ports and registers in the Hallein-VBS interface
 specification.
 
-Neither level is signed off. At release 1.1 the tile's sign-off run is
+Neither level is signed off. At release 1.3 the tile's sign-off run is
 OPEN with one open item, the control-logic mutant score. The top's FAILs
-on three router markers at the north-east corner of the TSV keep-out (one
-of them a short to VSS) and on a port skew of 47.6 ps against 47.15 ps,
-and is open on the tile's level. Every other group of both levels passes
-(``release_1_1``); the README lists the open items.
+on the slew of five pins, loads of repeater nets routed around the TSV
+keep-out (409.5 ps at SS against 320 ps), and is open on the tile's level.
+Every other group of both levels passes (``release_1_3``); the README
+lists the open items.
 
 Hand-off views
 --------------
@@ -79,9 +79,9 @@ stream ports and scan chains 0 to 18 are on ``core_clk``, and scan chain 19
 is on ``cfg_clk``.
 
 Inside the block the registers of both clocks are clocked late, at the
-tiles' register arrival. The port registers sit at a mean of 475.3 ps after
-the ``core_clk`` pin at SS (552 ``core_clk`` port registers; 511.3 ps for
-the ``cfg_clk`` ones after their pin, ``release_1_1``). The port
+tiles' register arrival. The port registers sit at a mean of 466.8 ps after
+the ``core_clk`` pin at SS (552 ``core_clk`` port registers; 488.6 ps for
+the ``cfg_clk`` ones after their pin, ``release_1_3``). The port
 budgets below count from that mean arrival, so the neighbours' clocks must be balanced to it.
 
 In the ``shift`` mode both clock pins run the 200 MHz shift clock, aligned
@@ -254,8 +254,8 @@ Pads that would touch the TSV keep-out are left out, four of VDD and one of
 VSS. The static IR-drop limit of 3% per rail is shared as 2% in the top and
 1% in each tile, and the analyses take the bumps as their sources, so the
 drop ahead of the bumps is not part of it. The measured drops are 1.36% on VDD and 1.54% on VSS in the top and
-0.40% in the tile (``release_1_1``). The block takes 236.0 mW in the
-workload run at TT (``release_1_1``).
+0.40% in the tile (``release_1_3``). The block takes 235.9 mW in the
+workload run at TT (``release_1_3``).
 
 TSV keep-out
 ------------
@@ -280,7 +280,7 @@ and chain 19 its ``cfg_clk`` flops. Each tile has four chains on
 Shift runs at 200 MHz on both clock pins with ``scan_en`` held high. A
 flush through all 20 chains (56,550 flops) takes 3,482 shift cycles, 17.4 us
 at 5 ns. The scan flush on the final netlists passes through every chain
-(20 chains, 56,550 flops, ``release_1_1``).
+(20 chains, 56,550 flops, ``release_1_3``).
 
 Estimates and figures not yet measured
 --------------------------------------
@@ -289,12 +289,13 @@ The SRAM's Liberty is a typical view only. The block's constraints derate
 its delays by a further 10% at every corner, which makes its 218 ps access
 240 ps. Every figure that depends on that view is an estimate:
 
-* the top's setup and hold slack (+13.4 ps setup at SS and +2.5 ps hold at
-  FF in ``release_1_1``)
+* the top's setup and hold slack (+18.6 ps setup at SS and +5.4 ps hold at
+  FF in ``release_1_3``)
 * the flat timing of both levels, apart from the accumulator loops inside
   the tiles
-* the feeder path slack (+150.2 ps setup at SS and +210.8 ps hold at FF in
-  the flat timing of ``release_1_1``)
+* the feeder path slack (+154.1 ps setup at SS in the flat timing of
+  ``release_1_3``; +210.8 ps hold at FF in that of ``release_1_1``, since
+  FF was not run at release 1.3)
 * the hold of about 50 ps that the SRAM inputs need
 
 The static IR drop and the power of the top take each SRAM at the given

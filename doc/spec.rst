@@ -1257,34 +1257,34 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - run
    * - tile setup, ``func``, SS
      - +26.8 ps
-     - ``release_1_1`` (as ``tile_route_2``)
+     - ``release_1_3`` (as ``tile_route_2``)
    * - tile setup, ``shift``, SS
      - +2,280 ps
-     - ``release_1_1`` (as ``tile_route_2``)
+     - ``release_1_3`` (as ``tile_route_2``)
    * - tile hold, SS and FF
      - +14.4 ps and +3.2 ps
-     - ``release_1_1`` (as ``tile_route_2``)
+     - ``release_1_3`` (as ``tile_route_2``)
    * - accumulator loop, placed tile, SS
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +13.4 ps
-     - ``release_1_1``
+     - +18.6 ps
+     - ``release_1_3``
    * - top hold, SS, TT and FF (estimate)
-     - +12.9, +11.4 and +2.5 ps
-     - ``release_1_1``
+     - +7.7, +13.8 and +5.4 ps
+     - ``release_1_3``
    * - flat setup and hold, SS (estimate)
-     - +2.9 ps and +18.4 ps
-     - ``release_1_1``
+     - +29.4 ps and -2.5 ps (two paths from ``s_axis_tdata``)
+     - ``release_1_3``
    * - flat hold, FF (estimate)
      - +2.5 ps
-     - ``release_1_1``
+     - ``release_1_1`` (not run at release 1.3)
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
-     - ``release_1_1``
+     - ``release_1_3``
    * - feeder paths in flat timing (estimate)
-     - +150.2 ps setup at SS, +210.8 ps hold at FF
-     - ``release_1_1``
+     - +154.1 ps setup at SS; +210.8 ps hold at FF
+     - ``release_1_3``; ``release_1_1`` for FF
    * - paths across the tiles' input pins in flat timing (estimate)
      - +4.6 ps hold at FF
      - ``release_1_1``
@@ -1296,4 +1296,5 @@ equals the tile's own (``top_route_1``). In ``release_1_0`` the top missed
 setup by 82.0 ps and hold by 37.7 ps, after its ECO stage had routed every
 net again from a new global route; the ECO and Vt stages of ``top_route_6v``
 close both, and release 1.1, built by one ``make signoff`` from a clean
-checkout, meets both (+13.4 ps setup, +2.5 ps hold at FF).
+checkout, meets both (+13.4 ps setup, +2.5 ps hold at FF), as does
+release 1.3 (+18.6 ps setup, +5.4 ps hold at FF).

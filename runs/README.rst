@@ -43,6 +43,8 @@ top_eco_10          ECO route, 0 markers     n/a      n/a      n/a       n/a    
 top_place_11        global route             -18.9    -33.3    -15.5     0 edges    n/a   register file moved above its pins, removed
 top_place_12        global route             -16.5    -27.4    -22.2     0 edges    n/a   port registers only moved, check passes
 top_eco_12          ECO repair, not routed   +1.9     n/a      +10.0     n/a        n/a   release_1_2 routed DB, reference order
+release_1_3 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_3 top     sign-off (FAIL)          +18.6    0        +5.4      0 edges    0     clean routing; slew on 5 pins
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -75,6 +77,10 @@ The records:
 * ``release_1_2.rst``: release 1.2, the flow with the keep-out's border
   built from a clean checkout by one ``make signoff``, the new place of the
   router's markers and the register file's drift into the band.
+* ``release_1_3.rst``: release 1.3, the port registers above their pins,
+  thirty routing iterations and the ECO's reference registers, built from
+  a clean checkout by one ``make signoff``; the top fails on five pin
+  slews alone.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
@@ -89,8 +95,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``tile_route_2`` and ``top_route_8`` (the top of release 1.1 with its Vt
-stage's trim) with the cells coloured by unit, the
+``release_1_3`` with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.

@@ -1,0 +1,50 @@
+ECO stage after release 1.3: detoured nets and the inputs' hold
+===============================================================
+
+Release 1.3 failed the top on the slew of five pins and flat timing on
+hold at two input paths (``runs/release_1_3.rst``). Run ``top_eco_13``
+took that release's detailed-routed database (``5_3_fill.odb``, commit
+fa815c3's flow up to there) through the changed ECO stage of commit
+c15ad59, at 8 threads a stage.
+
+Changes
+-------
+
+Detoured nets. The ECO upsizes the drivers of nets whose loads read
+within 20% of the slew limit on the routed database's extraction. Of those
+nets, each whose routed wire is over 150 um and over 1.5 times the half
+perimeter of its pins now also gets a BUFx12f halfway between its driver
+and its loads; where that point lies in a blockage (the keep-out), the
+legalizer moves the buffer to the nearest free row. The routed length is
+summed from the wire's path points.
+
+Inputs' hold. The paths from ``s_axis_tdata``, the AXI4-Lite inputs and
+the scan inputs are repaired with 15 ps more hold margin
+(``INPUT_HOLD_MARGIN_PS``): for the hold repair alone, their minimum input
+delays become -15 ps against the SDC's own reference registers, and 0
+again after it. With the stream's control inputs and ``m_axis_tready``
+included as well, the repair left setup at -7.2 ps (ECO estimate), since
+those paths hold the top's least setup slack, so they are left out.
+
+ECO on release 1.3's routed database
+------------------------------------
+
+============================== ============== ==============
+ECO repair (flow, SS and FF)   release 1.3    top_eco_13
+============================== ============== ==============
+drivers upsized                83             83
+detoured nets split            none           17
+hold endpoints before repair   203            291
+hold buffers                   218            189
+setup after repair             +23.5 ps       +23.5 ps
+hold after repair              +10.0 ps       +10.0 ps
+nets given new guides          683            902
+============================== ============== ==============
+
+The 17 split nets include ``net8994`` (routed 258.7 um for 141.0 um
+between its pins) and ``net8984`` (254.8 um for 142.2 um), whose loads
+read 409.5 and 355.7 ps at sign-off of release 1.3; their buffers, placed
+at (130.9, 194.4) and (130.6, 193.6) um inside the keep-out, were moved out
+by the legalizer (largest displacement 31.8 um). ``net18420`` did not
+exist before the ECO, and ``net11271`` and ``net10242`` were not on the
+list; those three are not covered by the change.
