@@ -166,4 +166,6 @@ Hand-off
 ``make signoff`` returned 2 at 20:30, 12,377 s after its start, for the
 top's FAIL and flat timing. ``make handoff RUN_NAME=release_1_3`` then
 wrote every view of both levels in 111 s; its manifest names commit
-fa815c3.
+fa815c3. The top's ``signoff run --release`` followed: **FAIL**, 28 groups passed;
+failed: electrical, with the items of the ``--record`` run, and levels,
+which a release run fails while the tile is open (2,264 s).
