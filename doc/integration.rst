@@ -293,9 +293,8 @@ its delays by a further 10% at every corner, which makes its 218 ps access
   FF in ``release_1_3``)
 * the flat timing of both levels, apart from the accumulator loops inside
   the tiles
-* the feeder path slack (+154.1 ps setup at SS in the flat timing of
-  ``release_1_3``; +210.8 ps hold at FF in that of ``release_1_1``, since
-  FF was not run at release 1.3)
+* the feeder path slack (+154.1 ps setup at SS and +230.0 ps hold at FF in
+  the flat timing of ``release_1_3``)
 * the hold of about 50 ps that the SRAM inputs need
 
 The static IR drop and the power of the top take each SRAM at the given

@@ -1277,17 +1277,17 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - +29.4 ps and -2.5 ps (two paths from ``s_axis_tdata``)
      - ``release_1_3``
    * - flat hold, FF (estimate)
-     - +2.5 ps
-     - ``release_1_1`` (not run at release 1.3)
+     - +5.0 ps
+     - ``release_1_3``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
      - ``release_1_3``
    * - feeder paths in flat timing (estimate)
-     - +154.1 ps setup at SS; +210.8 ps hold at FF
-     - ``release_1_3``; ``release_1_1`` for FF
+     - +154.1 ps setup at SS, +230.0 ps hold at FF
+     - ``release_1_3``
    * - paths across the tiles' input pins in flat timing (estimate)
-     - +4.6 ps hold at FF
-     - ``release_1_1``
+     - +39.6 ps hold at FF
+     - ``release_1_3``
 
 Every timing figure of ``vbs_top`` includes SRAM paths timed on the
 typical-only SRAM view, so each is an estimate. The accumulator loops lie

@@ -121,9 +121,9 @@ check-final, top               PASS: ``s_axil`` registers within 171.3 um
 flat timing                    FAIL at SS: hold -2.5 ps at
                                ``u_ingest.low_q[46]`` and -0.6 ps at
                                ``u_ingest.low_q[50]``, both from
-                               ``s_axis_tdata``; setup +29.4 ps; FF not
-                               run, since make stopped the check at its
-                               first corner
+                               ``s_axis_tdata``; setup +29.4 ps. FF, run
+                               after the release in the same clone by
+                               ``make -k flat-timing``: PASS, hold +5.0 ps
 flat accumulators              PASS: 40 loops single-cycle with no
                                exception, setup +43.1 ps, hold +83.9 ps at
                                SS and +38.8 ps at FF

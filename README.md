@@ -82,7 +82,7 @@ synthesis.
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_3`, fa815c3 |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | -12.5 to +25.9 ps, skew 81.1 ps at SS; -14.4 to +11.0 ps, skew 68.1 ps at FF | `clock-report` in `release_1_3`, fa815c3 |
 | accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_3`, fa815c3 |
-| flat timing of both routed levels | at least 0 | +29.4 ps setup (SS), **-2.5 ps hold (SS, 2 endpoints from `s_axis_tdata`)**; FF not run | `flat-timing` in `release_1_3`, fa815c3 |
+| flat timing of both routed levels | at least 0 | +29.4 ps setup (SS), **-2.5 ps hold (SS, 2 endpoints from `s_axis_tdata`)**, +5.0 ps hold (FF) | `flat-timing` in `release_1_3`, fa815c3 (FF by `make -k flat-timing` in the same clone) |
 | top static IR drop | at most 2% | 1.36% (VDD), 1.54% (VSS) | `release_1_3`, fa815c3 |
 | top DRC | clean | clean on the 320 windows of the deck's draw | `release_1_3`, fa815c3 |
 | top routing and LVS | clean | clean | `release_1_3`, fa815c3 |
@@ -150,4 +150,4 @@ release 1.3 is a failure, not a pending item. In short:
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
 | top slew | at release 1.3 five pins over 320 ps at SS (409.5 ps at worst), loads of repeater nets: three routed around the TSV keep-out (255 to 262 um for 140 um) and two of 134 and 156 um over the lower SRAM row, which read under the ECO's list before its route and over the limit after it, for a cause not yet found; the ECO stage now splits a detoured net on its list with a buffer (`runs/top_eco_13.rst`), not yet in a release |
-| flat timing | hold -2.5 ps at SS at two paths from `s_axis_tdata` in the flat view of release 1.3, which counts the input budget from a register clocked 10.2 ps earlier than the top's own run does; the ECO stage now repairs the data inputs with 15 ps more hold margin, not yet in a release; FF was not run at release 1.3, and the own checks now keep going past a failing corner |
+| flat timing | hold -2.5 ps at SS at two paths from `s_axis_tdata` in the flat view of release 1.3, which counts the input budget from a register clocked 10.2 ps earlier than the top's own run does; the ECO stage now repairs the data inputs with 15 ps more hold margin, not yet in a release; FF passes (+5.0 ps), run after the release with `make -k`, which the own checks now use |
