@@ -45,6 +45,7 @@ top_place_12        global route             -16.5    -27.4    -22.2     0 edges
 top_eco_12          ECO repair, not routed   +1.9     n/a      +10.0     n/a        n/a   release_1_2 routed DB, reference order
 release_1_3 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_3 top     sign-off (FAIL)          +18.6    0        +5.4      0 edges    0     clean routing; slew on 5 pins
+top_eco_13          Vt stage, not signed off +23.3    0        +0.1      n/a        0     ECO split and input margin; 3 slews
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -81,6 +82,8 @@ The records:
   thirty routing iterations and the ECO's reference registers, built from
   a clean checkout by one ``make signoff``; the top fails on five pin
   slews alone.
+* ``top_eco_13.rst``: the ECO stage's split of detoured nets and the
+  inputs' hold margin, run on release 1.3's routed database.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).

@@ -48,3 +48,37 @@ at (130.9, 194.4) and (130.6, 193.6) um inside the keep-out, were moved out
 by the legalizer (largest displacement 31.8 um). ``net18420`` did not
 exist before the ECO, and ``net11271`` and ``net10242`` were not on the
 list; those three are not covered by the change.
+
+The rest of the run
+-------------------
+
+The ECO's detailed route (30 iterations allowed) ended with no marker
+after its 14th iteration (14,717 after the first; the release's ECO route
+took 10). The Vt stage then read setup at -35.5 ps on its extraction,
+swapped 18 cells to super-low Vt and ended at +23.3 ps, with hold +0.07 ps
+(FF, a scan input of ``g_feeder[0]``) and port registers at most +36.0 ps
+from their mean. The final stage, GDS and sign-off were not run. The
+flow's own timer on the Vt stage's database and the ECO route's
+extraction (the same reading that gave sign-off's slews on release 1.2):
+
+============================== ============== ==============
+figure                         release 1.3    top_eco_13
+============================== ============== ==============
+pins over 320 ps               5              3
+worst pin slew                 409.5 ps       426.2 ps
+hold, ``u_ingest.low_q[46]``   +8.9 ps        +29.3 ps
+setup, SS                      +20.1 ps       +23.3 ps
+============================== ============== ==============
+
+Release 1.3's slews are sign-off's, its other figures and all of
+``top_eco_13``'s the flow's. The two nets around the keep-out that the
+change split are gone from the list, and the input paths gain 20 ps of hold. Three pins remain:
+``place11270/A`` (374.4 ps) and ``place10241/A`` (339.5 ps), the two nets
+over the lower SRAM row that were not on the ECO's list, and
+``place9326/A`` (426.2 ps), on ``net18419``: before the ECO that load was
+driven over ``net9327``, routed 230.9 um around the keep-out by a BUFx5;
+the ECO's ``repair_design``, which judges nets by their placement, put a
+BUFx16f beside that driver (``wire18420``), so the detoured net was new
+and not on the upsizing list that the split reads. The same happened to
+``net18420`` in the release. The split is therefore to be judged on every
+routed net before ``repair_design``, not on the upsizing list after it.
