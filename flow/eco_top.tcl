@@ -68,6 +68,99 @@ foreach inst [$block getInsts] {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
+# Upsizing does not cure a wire's own delay. On release 1.3 three repeater nets of the
+# band ran from x 200 to x 60 um at y 194 um around the keep-out, routed 255 to 262 um
+# for 140 um between their pins, and their loads read up to 410 ps at SS, 398 ps at FF.
+# Each routed signal net whose wire is over 150 um and over 1.5 times the half perimeter
+# of its pins gets a buffer halfway between its driver and its loads, before
+# repair_design: that judges nets by their placement, and on release 1.3's database it put
+# a buffer beside the driver of such a net, whose new net then escaped a split that read
+# the upsizing list after it. Legalizing moves a buffer that falls in a blockage to the
+# nearest free row.
+# routed length of a wire in database units, from its paths' points (a branch's first
+# segment from its junction is left out, so the length is at most the true one)
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last]} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + \
+                                      abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return $length
+}
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set drivers_of_net {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { lappend drivers_of_net $pin }
+    }
+    if {[llength $drivers_of_net] != 1 || [llength [$net getITerms]] < 2} continue
+    set iterm [lindex $drivers_of_net 0]
+    set inst [$iterm getInst]
+    foreach _ {once} {
+        set xs {}
+        set ys {}
+        set loads {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] ok x y
+            if {!$ok} {
+                set box [[$pin getInst] getBBox]
+                set x [$box xCenter]
+                set y [$box yCenter]
+            }
+            lappend xs $x
+            lappend ys $y
+            if {$pin ne $iterm} { lappend loads $x $y }
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span < 50} continue
+        set length [expr {[wire_length [$net getWire]] / double($dbu)}]
+        if {$length <= 150 || $length <= 1.5 * $span} continue
+        lassign [$iterm getAvgXY] ok dx dy
+        if {!$ok} {
+            set dx [[$inst getBBox] xCenter]
+            set dy [[$inst getBBox] yCenter]
+        }
+        set lx 0
+        set ly 0
+        foreach {x y} $loads {
+            set lx [expr {$lx + $x}]
+            set ly [expr {$ly + $y}]
+        }
+        set count [expr {[llength $loads] / 2}]
+        set mx [expr {($dx + $lx / $count) / 2.0 / $dbu}]
+        set my [expr {($dy + $ly / $count) / 2.0 / $dbu}]
+        set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+                          -location [list $mx $my] -buffer_name eco_split_$split]
+        set buffer [expr {$inserted eq "" ? "NULL" : [sta::sta_to_db_inst $inserted]}]
+        if {$buffer eq "NULL"} {
+            error "eco: the buffer for [$net getName] was not inserted"
+        }
+        lassign [$buffer getLocation] bx by
+        puts [format "eco: %s routed %.1f um for %.1f um between its pins, buffer at (%.1f, %.1f) um" \
+                  [$net getName] $length $span [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        incr split
+    }
+}
+puts "eco: $split detoured nets split by a buffer"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # repair_design judges a routed net by its placement estimate and leaves the detours of
@@ -111,89 +204,6 @@ dict for {name replacement} $drivers {
 }
 puts "eco: $upsized buffers and inverters driving nets near the slew limit upsized"
 
-# Upsizing does not cure a wire's own delay. On release 1.3 three repeater nets of the
-# band ran from x 200 to x 60 um at y 194 um around the keep-out, routed 255 to 260 um
-# for 140 um between their pins, and their loads read up to 410 ps at SS, 398 ps at FF.
-# Each net of that list whose routed wire is over 150 um and over 1.5 times the half
-# perimeter of its pins gets a buffer halfway between its driver and its loads; legalizing
-# moves one that falls in a blockage to the nearest free row.
-# routed length of a wire in database units, from its paths' points (a branch's first
-# segment from its junction is left out, so the length is at most the true one)
-proc wire_length {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set length 0
-    set last {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} break
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                        $odb::dbWireDecoder_VWIRE]} {
-            set last {}
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $last]} {
-                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + \
-                                      abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        }
-    }
-    return $length
-}
-set split 0
-dict for {name replacement} $drivers {
-    set inst [sta::sta_to_db_inst [lindex $replacement 0]]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set xs {}
-        set ys {}
-        set loads {}
-        foreach pin [$net getITerms] {
-            lassign [$pin getAvgXY] ok x y
-            if {!$ok} {
-                set box [[$pin getInst] getBBox]
-                set x [$box xCenter]
-                set y [$box yCenter]
-            }
-            lappend xs $x
-            lappend ys $y
-            if {$pin ne $iterm} { lappend loads $x $y }
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        set length [expr {[wire_length [$net getWire]] / double($dbu)}]
-        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        if {$length <= 150 || $length <= 1.5 * $span} continue
-        lassign [$iterm getAvgXY] ok dx dy
-        if {!$ok} {
-            set dx [[$inst getBBox] xCenter]
-            set dy [[$inst getBBox] yCenter]
-        }
-        set lx 0
-        set ly 0
-        foreach {x y} $loads {
-            set lx [expr {$lx + $x}]
-            set ly [expr {$ly + $y}]
-        }
-        set count [expr {[llength $loads] / 2}]
-        set mx [expr {($dx + $lx / $count) / 2.0 / $dbu}]
-        set my [expr {($dy + $ly / $count) / 2.0 / $dbu}]
-        set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
-                          -location [list $mx $my] -buffer_name eco_split_$split]
-        set buffer [expr {$inserted eq "" ? "NULL" : [sta::sta_to_db_inst $inserted]}]
-        if {$buffer eq "NULL"} {
-            error "eco: the buffer for [$net getName] was not inserted"
-        }
-        lassign [$buffer getLocation] bx by
-        puts [format "eco: %s routed %.1f um for %.1f um between its pins, buffer at (%.1f, %.1f) um" \
-                  [$net getName] $length $span [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
-        incr split
-    }
-}
-puts "eco: $split detoured nets split by a buffer"
 # setup on the extracted routes can read below the global route's estimate; super-low Vt
 # is free for it, as at global routing
 unset_dont_use *_ASAP7_75t_SL

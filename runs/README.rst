@@ -46,6 +46,7 @@ top_eco_12          ECO repair, not routed   +1.9     n/a      +10.0     n/a    
 release_1_3 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_3 top     sign-off (FAIL)          +18.6    0        +5.4      0 edges    0     clean routing; slew on 5 pins
 top_eco_13          Vt stage, not signed off +23.3    0        +0.1      n/a        0     ECO split and input margin; 3 slews
+top_eco_13b         ECO repair, not routed   +23.5    n/a      +10.0     n/a        n/a   split of every detoured net, 85 nets
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

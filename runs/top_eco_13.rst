@@ -82,3 +82,16 @@ BUFx16f beside that driver (``wire18420``), so the detoured net was new
 and not on the upsizing list that the split reads. The same happened to
 ``net18420`` in the release. The split is therefore to be judged on every
 routed net before ``repair_design``, not on the upsizing list after it.
+
+Split before repair
+-------------------
+
+Commit after this run: the split now reads every routed signal net with
+one driver and no port, before ``repair_design`` (nets under 50 um between
+their pins are not measured). Run ``top_eco_13b``, the ECO stage alone on
+release 1.3's routed database: 85 nets split, ``net9327`` (230.8 um for
+142.4 um) and ``net8994`` and ``net8984`` among them, most of the rest
+the ingest's north data nets of tile 1's pair channel (150 to 266 um for
+85 to 166 um); 64 drivers upsized, 187 hold buffers, setup +23.5 ps and
+hold +10.0 ps after repair. Its route was started after this record and is
+not judged here.
