@@ -149,5 +149,5 @@ release 1.3 is a failure, not a pending item. In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top slew | at release 1.3 five pins over 320 ps at SS (409.5 ps at worst), loads of repeater nets: three routed around the TSV keep-out (255 to 262 um for 140 um) and two of 134 and 156 um over the lower SRAM row, which read under the ECO's list before its route and over the limit after it, for a cause not yet found; the ECO stage now splits a detoured net on its list with a buffer, which on release 1.3's routed database cleared the two nets it split but left three pins, one of them on a net that the ECO's own repair had made (`runs/top_eco_13.rst`, flow's timer); not yet in a release |
+| top slew | at release 1.3 five pins over 320 ps at SS (409.5 ps at worst), loads of repeater nets: three routed around the TSV keep-out (255 to 262 um for 140 um) and two of 134 and 156 um over the lower SRAM row, which read under the ECO's list before its route and over the limit after it, for a cause not yet found; the ECO stage now splits detoured nets with a buffer: reading its upsizing list, it cleared the two nets it split on release 1.3's routed database but left three pins, one on a net that the ECO's own repair had made (`runs/top_eco_13.rst`, flow's timer); it now reads every routed net before that repair (85 nets split there, not yet routed); not yet in a release |
 | flat timing | hold -2.5 ps at SS at two paths from `s_axis_tdata` in the flat view of release 1.3, which counts the input budget from a register clocked 10.2 ps earlier than the top's own run does; the ECO stage now repairs the data inputs with 15 ps more hold margin, not yet in a release; FF passes (+5.0 ps), run after the release with `make -k`, which the own checks now use |
