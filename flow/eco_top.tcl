@@ -77,6 +77,15 @@ unset_case_analysis [get_ports scan_en]
 # a buffer beside the driver of such a net, whose new net then escaped a split that read
 # the upsizing list after it. Legalizing moves a buffer that falls in a blockage to the
 # nearest free row.
+# Straight long nets are split too where their wire alone gives a slow edge. Every net is
+# routed again after this stage, and its neighbours on the new route set its coupling: on
+# release 1.3's database with this stage (top_eco_13), 3,518 nets of 80 um and more kept
+# their length and driver, 25 of them came out with a load slew 1.5 to 1.73 times the one
+# read here, and net11271 (BUFx2, 134 um, 105 um of it on M2 beside two other repeater
+# nets) went from 217 to 374 ps; with a BUFx12f it would still have read 270 ps. The
+# wire's own share of a load's slew, sqrt(load^2 - driver^2), is 163 ps on that net; a
+# net routed over 100 um whose wire share is over 150 ps gets the buffer halfway, so
+# that twice its coupling still leaves it under the limit.
 # routed length of a wire in database units, from its paths' points (a branch's first
 # segment from its junction is left out, so the length is at most the true one)
 proc wire_length {wire} {
@@ -100,6 +109,22 @@ proc wire_length {wire} {
         }
     }
     return $length
+}
+# slew at SS of a database pin, on the extracted parasitics
+proc pin_slew {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: pin $name is not found by the timer"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        error "eco: pin $name has no slew"
+    }
+    return $slew
 }
 set split 0
 set dbu [$block getDbUnitsPerMicron]
@@ -132,7 +157,19 @@ foreach net [$block getNets] {
                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         if {$span < 50} continue
         set length [expr {[wire_length [$net getWire]] / double($dbu)}]
-        if {$length <= 150 || $length <= 1.5 * $span} continue
+        set detoured [expr {$length > 150 && $length > 1.5 * $span}]
+        set wire_slew 0
+        if {!$detoured && $length > 100} {
+            set driver_slew [pin_slew $iterm]
+            foreach pin [$net getITerms] {
+                if {$pin eq $iterm} continue
+                set load_slew [pin_slew $pin]
+                if {$load_slew > $driver_slew} {
+                    set wire_slew [expr {max($wire_slew, sqrt($load_slew ** 2 - $driver_slew ** 2))}]
+                }
+            }
+        }
+        if {!$detoured && $wire_slew <= 150} continue
         lassign [$iterm getAvgXY] ok dx dy
         if {!$ok} {
             set dx [[$inst getBBox] xCenter]
@@ -154,12 +191,12 @@ foreach net [$block getNets] {
             error "eco: the buffer for [$net getName] was not inserted"
         }
         lassign [$buffer getLocation] bx by
-        puts [format "eco: %s routed %.1f um for %.1f um between its pins, buffer at (%.1f, %.1f) um" \
-                  [$net getName] $length $span [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        puts [format "eco: %s routed %.1f um for %.1f um between its pins, wire slew %.1f ps, buffer at (%.1f, %.1f) um" \
+                  [$net getName] $length $span $wire_slew [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
         incr split
     }
 }
-puts "eco: $split detoured nets split by a buffer"
+puts "eco: $split detoured or slow long nets split by a buffer"
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -168,7 +205,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # the extracted wires, within 20% of the limit, are upsized. Within 10% and buffers alone
 # left two pins at 321 and 359 ps at sign-off on release 1.2: a net that the route after
 # this stage lengthened, and one driven by an inverter (INVx4, 130 um to three loads).
-set_max_transition 256 [current_design]
+# Nets routed over 100 um are upsized from 70% of the limit: their coupling after the
+# route that follows can raise a load's slew by half (see the split above).
+set_max_transition 224 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -177,7 +216,7 @@ set upsized 0
 set drivers [dict create]
 foreach line [split $slew_report \n] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
         error "eco: slew report line not understood: $line"
     }
     set pin [sta::find_pin $pin_name]
@@ -188,6 +227,12 @@ foreach line [split $slew_report \n] {
         error "eco: slew report names $pin_name, which is not found"
     }
     set net [get_nets -of_objects $pin]
+    if {$slew <= 256} {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getWire] eq "NULL" || [wire_length [$db_net getWire]] <= 100 * $dbu} {
+            continue
+        }
+    }
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
         set ref [get_property $cell ref_name]
