@@ -86,6 +86,11 @@ unset_case_analysis [get_ports scan_en]
 # wire's own share of a load's slew, sqrt(load^2 - driver^2), is 163 ps on that net; a
 # net routed over 100 um whose wire share is over 150 ps gets the buffer halfway, so
 # that twice its coupling still leaves it under the limit.
+# Only nets of one driver and one load are split. With every net of three or more pins
+# taken as well (top_eco_14: 388 nets, 285 of them with two to 67 loads), the midpoint
+# between a driver and its loads' centre fell beside drivers whose loads lay on both
+# sides, the new nets were routed on M2 and M3 where the old ones had run on M6 and M7,
+# and eight loads read 324 to 418 ps after the route.
 # routed length of a wire in database units, from its paths' points (a branch's first
 # segment from its junction is left out, so the length is at most the true one)
 proc wire_length {wire} {
@@ -135,7 +140,7 @@ foreach net [$block getNets] {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} { lappend drivers_of_net $pin }
     }
-    if {[llength $drivers_of_net] != 1 || [llength [$net getITerms]] < 2} continue
+    if {[llength $drivers_of_net] != 1 || [llength [$net getITerms]] != 2} continue
     set iterm [lindex $drivers_of_net 0]
     set inst [$iterm getInst]
     foreach _ {once} {
@@ -205,9 +210,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # the extracted wires, within 20% of the limit, are upsized. Within 10% and buffers alone
 # left two pins at 321 and 359 ps at sign-off on release 1.2: a net that the route after
 # this stage lengthened, and one driven by an inverter (INVx4, 130 um to three loads).
-# Nets routed over 100 um are upsized from 70% of the limit: their coupling after the
-# route that follows can raise a load's slew by half (see the split above).
-set_max_transition 224 [current_design]
+# From 70% of the limit on nets over 100 um (top_eco_14: 231 cells upsized against 64),
+# a hold buffer ahead of an SRAM data input became a BUFx12f, and the input missed hold by
+# 8.5 ps at FF after the route, against +10 ps on this stage's estimate.
+set_max_transition 256 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -216,7 +222,7 @@ set upsized 0
 set drivers [dict create]
 foreach line [split $slew_report \n] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         error "eco: slew report line not understood: $line"
     }
     set pin [sta::find_pin $pin_name]
@@ -227,12 +233,6 @@ foreach line [split $slew_report \n] {
         error "eco: slew report names $pin_name, which is not found"
     }
     set net [get_nets -of_objects $pin]
-    if {$slew <= 256} {
-        set db_net [sta::sta_to_db_net $net]
-        if {$db_net eq "NULL" || [$db_net getWire] eq "NULL" || [wire_length [$db_net getWire]] <= 100 * $dbu} {
-            continue
-        }
-    }
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
         set ref [get_property $cell ref_name]
