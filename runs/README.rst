@@ -46,7 +46,10 @@ top_eco_12          ECO repair, not routed   +1.9     n/a      +10.0     n/a    
 release_1_3 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_3 top     sign-off (FAIL)          +18.6    0        +5.4      0 edges    0     clean routing; slew on 5 pins
 top_eco_13          Vt stage, not signed off +23.3    0        +0.1      n/a        0     ECO split and input margin; 3 slews
-top_eco_13b         ECO repair, not routed   +23.5    n/a      +10.0     n/a        n/a   split of every detoured net, 85 nets
+top_eco_13b         ECO repair, stopped      +23.5    n/a      +10.0     n/a        n/a   split of every detoured net, 85 nets
+top_eco_14          Vt stage, not signed off +23.6    0        -8.5      n/a        0     split of long nets of any fanout; 8 slews
+release_1_4 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     top stopped at its detailed route
+top_eco_15          Vt stage, not signed off +21.5    0        +1.5      n/a        0     split of two-pin nets only; no slew over
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -85,6 +88,10 @@ The records:
   slews alone.
 * ``top_eco_13.rst``: the ECO stage's split of detoured nets and the
   inputs' hold margin, run on release 1.3's routed database.
+* ``top_eco_14.rst``: the coupling that the ECO's route adds to long
+  straight nets, the split of slow long nets (``top_eco_14``, too wide)
+  and of two-pin nets only (``top_eco_15``), on release 1.3's routed
+  database.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).

@@ -93,5 +93,7 @@ release 1.3's routed database: 85 nets split, ``net9327`` (230.8 um for
 142.4 um) and ``net8994`` and ``net8984`` among them, most of the rest
 the ingest's north data nets of tile 1's pair channel (150 to 266 um for
 85 to 166 um); 64 drivers upsized, 187 hold buffers, setup +23.5 ps and
-hold +10.0 ps after repair. Its route was started after this record and is
-not judged here.
+hold +10.0 ps after repair. Its route was started after this record and
+stopped unfinished: ``top_eco_14`` (``runs/top_eco_14.rst``) showed that
+a split of nets with several loads, such as those north data nets, puts the
+buffer beside the driver and gains nothing.
