@@ -50,6 +50,7 @@ top_eco_13b         ECO repair, stopped      +23.5    n/a      +10.0     n/a    
 top_eco_14          Vt stage, not signed off +23.6    0        -8.5      n/a        0     split of long nets of any fanout; 8 slews
 release_1_4 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     top stopped at its detailed route
 top_eco_15          Vt stage, not signed off +21.5    0        +1.5      n/a        0     split of two-pin nets only; no slew over
+top_grt_ra          global route             -17.8    n/a      -12.4     0 edges    n/a   resistance-aware global route, trial
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -91,7 +92,7 @@ The records:
 * ``top_eco_14.rst``: the coupling that the ECO's route adds to long
   straight nets, the split of slow long nets (``top_eco_14``, too wide)
   and of two-pin nets only (``top_eco_15``), on release 1.3's routed
-  database.
+  database, and a resistance-aware global route (``top_grt_ra``).
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).

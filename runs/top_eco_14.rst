@@ -132,3 +132,29 @@ same commit from a clean checkout.
 The route of ``top_eco_13b`` (the split of commit 067c2d4) was stopped
 when this run started, since its split takes the same nets of several
 loads.
+
+Layers at global routing (trial, not decided)
+---------------------------------------------
+
+The long nets that the ECO's route slowed run on M2, the most resistive
+routing layer (about 29 ohm/um on ``net11271``). The global router has a
+resistance-aware mode (``global_route -resistance_aware``). Run
+``top_grt_ra`` repeated release 1.3's global-route stage from its tree
+database with that mode on both full global routes, at 6 threads:
+
+============================== ============== ==============
+global route stage (flow)      release 1.3    top_grt_ra
+============================== ============== ==============
+wire before repair             763,672 um     734,932 um
+setup / hold before repair     +13.6 / -41.1  +24.0 / -19.6
+nets repaired for slew         138 (228 buf.) 94 (146 buf.)
+hold buffers                   61             308
+wire after repair              771,610 um     741,360 um
+setup / hold after repair      -16.5 / -22.2  -17.8 / -12.4
+overflow                       none           none
+============================== ============== ==============
+
+Slack is in ps. The mode shortens the wire by 4% and halves the hold
+deficit before repair, but after repair the stage ends at about the same
+setup; whether it keeps long nets off M2 through the detailed route and
+the ECO was not run. It is not part of the flow.
