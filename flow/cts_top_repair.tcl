@@ -39,7 +39,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOL
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use *_ASAP7_75t_SL
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: on release 1.5's aligned database, four runs of this stage
+# at 8 threads wrote the same database up to this point, and the mirroring then flipped
+# 10,218 to 10,221 cells (10,219 in two runs at one thread, still with two different
+# databases), so that the global route after it read -51.2 ps of setup in one build and
+# +13.6 ps in another. It gained 0.5% of wire length.
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
