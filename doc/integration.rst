@@ -11,12 +11,12 @@ SPAD die. The design and its derivations are in the Hallein-VBS
 specification, and the ports and registers in the Hallein-VBS interface
 specification.
 
-Neither level is signed off. At release 1.3 the tile's sign-off run is
-OPEN with one open item, the control-logic mutant score. The top's FAILs
-on the slew of five pins, loads of repeater nets routed around the TSV
-keep-out (409.5 ps at SS against 320 ps), and is open on the tile's level.
-Every other group of both levels passes (``release_1_3``); the README
-lists the open items.
+Neither level is signed off. At release 1.5 the tile's sign-off run is
+OPEN with one open item, the control-logic mutant score. The top FAILs
+on hold at FF at two stream input paths (-6.6 ps at
+``u_ingest.channel_q[2]`` from ``s_axis_tuser[2]``), and is open on the
+tile's level. Every other group of both levels passes (``release_1_5``);
+the README lists the open items.
 
 Hand-off views
 --------------
@@ -253,9 +253,9 @@ only through its M9 bumps. Each rail has a 16 um pad every
 Pads that would touch the TSV keep-out are left out, four of VDD and one of
 VSS. The static IR-drop limit of 3% per rail is shared as 2% in the top and
 1% in each tile, and the analyses take the bumps as their sources, so the
-drop ahead of the bumps is not part of it. The measured drops are 1.36% on VDD and 1.54% on VSS in the top and
-0.40% in the tile (``release_1_3``). The block takes 235.9 mW in the
-workload run at TT (``release_1_3``).
+drop ahead of the bumps is not part of it. The measured drops are 1.54% at worst in the top and
+0.40% in the tile (``release_1_5``). The block takes 236.0 mW in the
+workload run at TT (``release_1_5``).
 
 TSV keep-out
 ------------
@@ -280,7 +280,7 @@ and chain 19 its ``cfg_clk`` flops. Each tile has four chains on
 Shift runs at 200 MHz on both clock pins with ``scan_en`` held high. A
 flush through all 20 chains (56,550 flops) takes 3,482 shift cycles, 17.4 us
 at 5 ns. The scan flush on the final netlists passes through every chain
-(20 chains, 56,550 flops, ``release_1_3``).
+(20 chains, 56,550 flops, ``release_1_5``).
 
 Estimates and figures not yet measured
 --------------------------------------
@@ -289,12 +289,12 @@ The SRAM's Liberty is a typical view only. The block's constraints derate
 its delays by a further 10% at every corner, which makes its 218 ps access
 240 ps. Every figure that depends on that view is an estimate:
 
-* the top's setup and hold slack (+18.6 ps setup at SS and +5.4 ps hold at
-  FF in ``release_1_3``)
+* the top's setup and hold slack (+32.8 ps setup at SS and -6.6 ps hold at
+  FF in ``release_1_5``)
 * the flat timing of both levels, apart from the accumulator loops inside
   the tiles
-* the feeder path slack (+154.1 ps setup at SS and +230.0 ps hold at FF in
-  the flat timing of ``release_1_3``)
+* the feeder path slack (+165.4 ps setup at SS and +227.7 ps hold at FF in
+  the flat timing of ``release_1_5``)
 * the hold of about 50 ps that the SRAM inputs need
 
 The static IR drop and the power of the top take each SRAM at the given

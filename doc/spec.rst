@@ -1257,37 +1257,37 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - run
    * - tile setup, ``func``, SS
      - +26.8 ps
-     - ``release_1_3`` (as ``tile_route_2``)
+     - ``release_1_5`` (as ``tile_route_2``)
    * - tile setup, ``shift``, SS
      - +2,280 ps
-     - ``release_1_3`` (as ``tile_route_2``)
+     - ``release_1_5`` (as ``tile_route_2``)
    * - tile hold, SS and FF
      - +14.4 ps and +3.2 ps
-     - ``release_1_3`` (as ``tile_route_2``)
+     - ``release_1_5`` (as ``tile_route_2``)
    * - accumulator loop, placed tile, SS
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +18.6 ps
-     - ``release_1_3``
+     - +32.8 ps
+     - ``release_1_5``
    * - top hold, SS, TT and FF (estimate)
-     - +7.7, +13.8 and +5.4 ps
-     - ``release_1_3``
+     - +0.6, -0.2 and -6.6 ps (stream inputs into ``u_ingest.low_q[12]`` and ``u_ingest.channel_q[2]``)
+     - ``release_1_5``
    * - flat setup and hold, SS (estimate)
-     - +29.4 ps and -2.5 ps (two paths from ``s_axis_tdata``)
-     - ``release_1_3``
+     - +32.2 ps and -17.7 ps (eight paths from ``s_axis_tdata``)
+     - ``release_1_5``
    * - flat hold, FF (estimate)
-     - +5.0 ps
-     - ``release_1_3``
+     - -4.8 ps (``u_ingest.channel_q[2]``)
+     - ``release_1_5``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
-     - ``release_1_3``
+     - ``release_1_5``
    * - feeder paths in flat timing (estimate)
-     - +154.1 ps setup at SS, +230.0 ps hold at FF
-     - ``release_1_3``
+     - +165.4 ps setup at SS, +227.7 ps hold at FF
+     - ``release_1_5``
    * - paths across the tiles' input pins in flat timing (estimate)
-     - +39.6 ps hold at FF
-     - ``release_1_3``
+     - +31.3 ps hold at FF
+     - ``release_1_5``
 
 Every timing figure of ``vbs_top`` includes SRAM paths timed on the
 typical-only SRAM view, so each is an estimate. The accumulator loops lie
@@ -1297,4 +1297,5 @@ setup by 82.0 ps and hold by 37.7 ps, after its ECO stage had routed every
 net again from a new global route; the ECO and Vt stages of ``top_route_6v``
 close both, and release 1.1, built by one ``make signoff`` from a clean
 checkout, meets both (+13.4 ps setup, +2.5 ps hold at FF), as does
-release 1.3 (+18.6 ps setup, +5.4 ps hold at FF).
+release 1.3 (+18.6 ps setup, +5.4 ps hold at FF). Release 1.5 meets setup
+(+32.8 ps) and misses hold at FF by 6.6 ps at two stream input paths.

@@ -51,6 +51,9 @@ top_eco_14          Vt stage, not signed off +23.6    0        -8.5      n/a    
 release_1_4 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     top stopped at its detailed route
 top_eco_15          Vt stage, not signed off +21.5    0        +1.5      n/a        0     split of two-pin nets only; no slew over
 top_grt_ra          global route             -17.8    n/a      -12.4     0 edges    n/a   resistance-aware global route, trial
+release_1_5 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_5 top     sign-off (FAIL)          +32.8    0        -6.6      0 edges    0     no slew over; hold at two stream inputs
+top_tree_nm         global route             +23.7    n/a      -21.5     0 edges    n/a   tree stage without mirroring, 6 threads
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -89,6 +92,10 @@ The records:
   slews alone.
 * ``top_eco_13.rst``: the ECO stage's split of detoured nets and the
   inputs' hold margin, run on release 1.3's routed database.
+* ``release_1_5.rst``: release 1.5, the ECO's split of two-pin nets and
+  the inputs' hold margin, built from a clean checkout by one ``make
+  signoff``; the top fails on hold at two stream inputs alone, and the
+  tree stage's mirroring is found not to repeat (``top_tree_nm``).
 * ``top_eco_14.rst``: the coupling that the ECO's route adds to long
   straight nets, the split of slow long nets (``top_eco_14``, too wide)
   and of two-pin nets only (``top_eco_15``), on release 1.3's routed
@@ -107,7 +114,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``release_1_3`` with the cells coloured by unit, the
+``release_1_5`` with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.
