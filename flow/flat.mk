@@ -17,13 +17,29 @@ flat_run = mkdir -p $(2)/$(1) && \
 	status=$$?; grep -v '^Warning 1212' $(2)/$(1)/run.log | tail -4; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2)/$(1)/run.log; then echo "FAIL flat timing $(1): sta exited with $$status"; fi
 
-.PHONY: flat-timing flat-timing-cut
+.PHONY: flat-timing flat-timing-cut flat-timing-reference-fault
 
 # setup at SS, hold at SS and FF, across both levels
+# the port budgets count from the registers that the top's sign-off resolved at each corner
+FLAT_REFERENCE ?= build/signoff/vbs_top/timing/func
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(corner)/flat_timing.log)
 
-$(FLAT_BUILD)/%/flat_timing.log: $(FLAT_INPUTS)
-	@$(call flat_run,$*,$(FLAT_BUILD)); [ $$status -eq 0 ] && mv $(FLAT_BUILD)/$*/run.log $@
+$(FLAT_BUILD)/%/flat_timing.log: $(FLAT_INPUTS) $(FLAT_REFERENCE)/%/effective.sdc
+	@$(call flat_run,$*,$(FLAT_BUILD),REFERENCE_SDC=$(FLAT_REFERENCE)/$*/effective.sdc); [ $$status -eq 0 ] && mv $(FLAT_BUILD)/$*/run.log $@
+
+# the check on a bad reference: constraints that name two reference registers for core_clk
+FLAT_TWO_REFERENCES = $(FLAT_BUILD)/cases/two_references.sdc
+
+flat-timing-reference-fault: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_BUILD)/cases
+	printf '%s\n' \
+	  'set_input_delay 0.0 -clock [get_clocks {core_clk}] -min -reference_pin [get_pins {u_ingest.done_q[9]_reg/CLK}] [get_ports {m_axis_tready}]' \
+	  'set_input_delay 0.0 -clock [get_clocks {core_clk}] -min -reference_pin [get_pins {u_ingest.done_q[8]_reg/CLK}] [get_ports {s_axis_tlast}]' \
+	  'set_input_delay 0.0 -clock [get_clocks {cfg_clk}] -min -reference_pin [get_pins {u_regs.write_data_q[17]_reg/CLK}] [get_ports {s_axil_wvalid}]' \
+	  > $(FLAT_TWO_REFERENCES)
+	@$(call flat_run,SS,$(FLAT_BUILD)/reference,REFERENCE_SDC=$(FLAT_TWO_REFERENCES)); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL flat timing SS: .* names 2 reference pins for core_clk' $(FLAT_BUILD)/reference/SS/run.log; then \
+		echo "flat-timing-reference-fault: the two references were found"; else echo "FAIL flat-timing-reference-fault: the two references were not found"; exit 1; fi
 
 # the check on a bad input: tile copy 3 gets the tile SPEF with one net taken out,
 # so the run must stop on that net

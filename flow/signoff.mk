@@ -2,10 +2,10 @@
 # then the top on those views, then the project's own checks
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks flat-checks
 
 # a failing level is noted and the rest still runs; the target fails at the end
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top own-checks flat-checks
 	@if [ -e build/signoff/failed ]; then cat build/signoff/failed; exit 1; fi
 
 signoff-tile: final abstract
@@ -15,13 +15,18 @@ signoff-tile: final abstract
 signoff-top: final-top signoff-tile
 	signoff run signoff/vbs_top.toml -j $(SIGNOFF_JOBS) --record || echo "vbs_top: signoff run failed" >> build/signoff/failed
 
-OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-timing flat-accumulators
+OWN_CHECKS = clock-report scan-flush-tile scan-flush-top four-state-final check-final flat-accumulators
 
 # each check keeps going past a failing part (flat timing's SS corner, say), so that
 # every part of it runs and reports
 own-checks: final-top
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$check || echo "$$check failed" >> build/signoff/failed; done
+
+# flat timing counts the port budgets from the reference registers that the top's sign-off
+# resolved, so it follows that run
+flat-checks: signoff-top
+	$(MAKE) --no-print-directory -k flat-timing || echo "flat-timing failed" >> build/signoff/failed
 
 # the project's own checks on the routed levels
 CLOCK_REPORT = $(OPENROAD) scripts/clock_report.tcl

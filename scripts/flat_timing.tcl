@@ -64,6 +64,47 @@ foreach file [list $sram_lib $tile_netlist $top_netlist $top_spef $top_sdc {*}[d
     }
 }
 
+# The port budgets count from the register nearest the mean clock arrival. Flat, the tiles'
+# registers would join that mean, while the top's own sign-off sees the tiles as views and
+# averages the top's registers only. With REFERENCE_SDC (the constraints that sign-off
+# resolved for the top at this corner), each budget counts from the same register as there.
+set reference_sdc [setting REFERENCE_SDC ""]
+if {$reference_sdc ne ""} {
+    if {![file isfile $reference_sdc]} {
+        fail "missing file $reference_sdc"
+    }
+    set handle [open $reference_sdc]
+    set references [dict create]
+    foreach line [split [read $handle] \n] {
+        if {![string match set_*_delay* $line] || ![string match *-reference_pin* $line]} continue
+        if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]
+            || ![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+            fail "unparsed line of $reference_sdc: $line"
+        }
+        dict set references $clock $pin 1
+    }
+    close $handle
+    set handle [open $top_sdc]
+    set text [read $handle]
+    close $handle
+    set calls [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text]
+    if {[llength $calls] == 0} {
+        fail "$top_sdc has no at_mean_arrival"
+    }
+    foreach {call clock} $calls {
+        if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+            fail "$reference_sdc names [expr {[dict exists $references $clock] ? [dict size [dict get $references $clock]] : 0}] reference pins for $clock, not one"
+        }
+        set pin [lindex [dict keys [dict get $references $clock]] 0]
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+        progress "budgets of $clock count from $pin, as in $reference_sdc"
+    }
+    set top_sdc $out/constraints.sdc
+    set handle [open $top_sdc w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 # kit and SRAM liberty
 foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {

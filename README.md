@@ -139,12 +139,15 @@ its views (one corner a session, from the routed database and its SPEF), the
 top on those views to GDS, a whole `signoff run` of each level with
 `--record`, and the project's own checks (`own-checks`: clock report, scan
 flush and four-state on the final netlists, utilization, channels, SLVT share,
-port registers and flat timing). It took 3 h 42 min at `-j2` for release 1.5, beside trial runs.
+port registers and flat accumulator loops), and after the top's sign-off the
+flat timing of both levels, whose port budgets count from the reference
+registers that the top's sign-off resolved at each corner (`flat-checks`). It took 3 h 42 min at `-j2` for release 1.5, beside trial runs.
 
 Other targets: `make place cts route final abstract` (tile stages),
 `make place-top cts-top route-top final-top`, `make checks`,
 `make scan-flush-faults check-final-faults four-state-final-faults
-clock-report-fault flat-accumulators-fault` (each own check on a bad input),
+clock-report-fault flat-accumulators-fault flat-timing-reference-fault`
+(each own check on a bad input),
 `make picture picture-top picture-units`, and `make handoff`, which writes the
 hand-off views of both routed levels (GDS, LEF, netlists with and without
 supply pins, SPEF at SS and FF, the signed-off SDC, Liberty at SS and FF) with
