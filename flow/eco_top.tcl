@@ -1,6 +1,6 @@
 # hold and slew ECO on the routed top, on its extracted parasitics; the new cells are placed
-# among the fixed ones; every signal net is routed again, the untouched ones on their
-# earlier guides
+# among the fixed ones; the nets whose pins changed or moved lose their wires and get new
+# guides, and every other net keeps its wires
 source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] macro_libs.tcl]
 set out $::env(OUT_DIR)
@@ -346,21 +346,9 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets touched, $clock_touched of them clock nets, get new guides"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt -verbose
 
-# The detailed router does not keep a routed net's wires once it routes around them: with
-# the untouched nets' wires kept, with or without their guides, its first iteration on this
-# database counted over 600,000 markers on those nets, and with the untouched clock nets'
-# wires kept as fixed shapes it stopped on 25 of them (DRT-0206, connectivity broken).
-# So every signal net is routed again on its guides: the untouched ones, clock nets among
-# them, on their guides from the global routing before the detailed route, the touched
-# ones on new ones.
-set rerouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: $rerouted more routed nets are routed again on their earlier guides"
+# The untouched nets keep their wires: the route stage holds them as special wires while the
+# detailed router routes only the touched nets, so that the clock tree keeps the wires it was
+# timed with.
 set handle [open $out/5_4_eco_touched.txt w]
 puts $handle [join [dict keys $touched] \n]
 close $handle

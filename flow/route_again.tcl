@@ -1,8 +1,74 @@
-# detailed route on a routed database; the router may stop on a pin without an access point
-# (DRT-1231) on a net that was not touched: that net's wires go too, and the route is run again
+# detailed route of the nets without wires on a routed database. The detailed router routes
+# every regular net again, so each routed net is held for the route as a special net: its
+# wire is detached, its shapes become special wires that the router treats as fixed, and
+# afterwards the special wires go and the same wire is attached again; a held net's guides
+# are dropped. The clock tree and
+# every net that the ECO did not change keep the wires that they were timed with.
+
+# every routed regular net, held; returns the list of {net wire}
+proc hold_routed_nets {block} {
+    set held {}
+    set shapes 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {$via eq "NULL"} {
+                        error "eco: a via of [$net getName] has no definition"
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        $wire detach
+        # the router reads the guides of special nets too, and stops on those of a held net
+        # (DRT-0218, a guide not connected to the design)
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    puts "eco: [llength $held] routed nets held with $shapes shapes"
+    return $held
+}
+
+# the held nets get their own wires back
+proc release_held_nets {held} {
+    foreach item $held {
+        lassign $item net wire
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# the router may stop on a pin without an access point (DRT-1231): that pin's net loses its
+# wires, gets a new guide and the route is run again
 proc route_again {route_args block} {
     for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
+        set held [hold_routed_nets $block]
+        set failed [catch {detailed_route {*}$route_args} message]
+        release_held_nets $held
+        if {!$failed} {
             return
         }
         puts "eco: detailed route stopped: $message"
@@ -30,4 +96,82 @@ proc route_again {route_args block} {
         global_route -end_incremental
     }
     error "eco: detailed route did not finish after $attempt attempts"
+}
+
+# the markers of the router's last report, as {type {nets} {x1 y1 x2 y2} layer}, box in database units
+proc route_markers {report block} {
+    if {![file isfile $report]} {
+        error "eco: no marker report $report"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set markers {}
+    set handle [open $report]
+    set type ""
+    set nets {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> next]} {
+            set type $next
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+                lappend nets $name
+            }
+        } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+            if {$type eq ""} {
+                error "eco: unparsed marker in $report: $line"
+            }
+            set box {}
+            foreach value [list $x1 $y1 $x2 $y2] {
+                lappend box [expr {round($value * $units)}]
+            }
+            lappend markers [list $type $nets $box $layer]
+            set type ""
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|violation|srcs|bbox)} $line]} {
+            error "eco: unparsed line in $report: $line"
+        }
+    }
+    close $handle
+    return $markers
+}
+
+# around each marker, the nets named in it and every signal net of a cell within grow_um of it
+# lose their wires and get new guides, so that the next route may move them; returns their names
+proc release_around_markers {markers block grow_um} {
+    set grow [expr {round($grow_um * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    set names [dict create]
+    foreach marker $markers {
+        lassign $marker type nets box
+        lassign $box x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+        foreach name $nets {
+            dict set names $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set bbox [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2} continue
+            # a clock net moves only where a marker names it
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                    dict set names [$net getName] 1
+                }
+            }
+            break
+        }
+    }
+    set released {}
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend released $name
+    }
+    global_route -end_incremental
+    return $released
 }
