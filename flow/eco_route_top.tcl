@@ -4,11 +4,28 @@ source [file join [file dirname [info script]] libs.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/5_4_eco_grt.odb
+# The database is built again from LEF and the ECO's DEF: routed from its own database, the
+# router stopped as it wrote its access points back (a segmentation fault in
+# dbITerm::setAccessPoint) once the held nets were special.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $::env(TILE_LEF)
+read_def $out/5_4_eco_grt.def
+read_guides $out/5_4_eco_grt.guide
 set block [ord::get_db_block]
+# the supply connections are kept in the database, not in DEF
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 source [file join [file dirname [info script]] route_again.tcl]
 # the wires before the route, by the size of their encoding
@@ -61,7 +78,6 @@ while {[check_antennas] && $rounds < 3} {
     foreach inst [$block getInsts] {
         dict set names [$inst getName] 1
     }
-    global_route -start_incremental
     repair_antennas
     set diode_nets 0
     foreach inst [$block getInsts] {
@@ -74,7 +90,7 @@ while {[check_antennas] && $rounds < 3} {
             }
         }
     }
-    global_route -end_incremental
+    new_guides $block
     puts "eco: antenna round $rounds, $diode_nets nets with a new diode routed again"
     route_again $route_args $block
     incr rounds

@@ -358,3 +358,6 @@ dict for {name signature} $clock_wires {
 }
 close $handle
 write_db $out/5_4_eco_grt.odb
+# the route stage builds its database again from LEF and this DEF, with these guides
+write_def $out/5_4_eco_grt.def
+write_guides $out/5_4_eco_grt.guide

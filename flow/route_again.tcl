@@ -49,6 +49,29 @@ proc hold_routed_nets {block} {
     return $held
 }
 
+# new guides for every net that lost its wires. The incremental global route gives guides only
+# to nets whose pins changed, and a net that had only lost its wires and its guides was left
+# without any (DRT-0218 on 296 nets in the second round of the first trial), so the whole
+# design is routed globally again; the held nets' guides are dropped again as they are held.
+proc new_guides {block} {
+    set args [list -congestion_iterations $::env(CONGESTION_ITERATIONS)]
+    if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+        lappend args -allow_congestion
+    }
+    global_route {*}$args
+    set missing {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            lappend missing [$net getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "eco: [llength $missing] nets to route have no guide: [lrange $missing 0 9]"
+    }
+}
+
 # the held nets get their own wires back
 proc release_held_nets {held} {
     foreach item $held {
@@ -92,8 +115,7 @@ proc route_again {route_args block} {
         if {!$destroyed} {
             error "eco: detailed route stopped and names no routed net: $message"
         }
-        global_route -start_incremental
-        global_route -end_incremental
+        new_guides $block
     }
     error "eco: detailed route did not finish after $attempt attempts"
 }
@@ -165,13 +187,12 @@ proc release_around_markers {markers block grow_um} {
         }
     }
     set released {}
-    global_route -start_incremental
     foreach name [dict keys $names] {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         lappend released $name
     }
-    global_route -end_incremental
+    new_guides $block
     return $released
 }
