@@ -58,6 +58,8 @@ proc route_args {drc_report iterations} {
 file delete -force $drc_report
 route_again [route_args $drc_report $::env(ECO_FIRST_ROUTE_ITER)] $block
 set route_args [route_args $drc_report $::env(DETAILED_ROUTE_END_ITER)]
+# the database after the first route, kept for a look if a later round stops
+write_db $out/5_4_eco_first_route.odb
 set released [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set markers [route_markers $drc_report $block]

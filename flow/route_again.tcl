@@ -49,11 +49,16 @@ proc hold_routed_nets {block} {
     return $held
 }
 
-# new guides for every net that lost its wires. The incremental global route gives guides only
-# to nets whose pins changed, and a net that had only lost its wires and its guides was left
-# without any (DRT-0218 on 296 nets in the second round of the first trial), so the whole
-# design is routed globally again; the held nets' guides are dropped again as they are held.
+# new guides for every net that lost its wires, from a global route of the whole design; the
+# held nets' guides are dropped again as they are held. On release 1.5's database, 296 of the
+# nets released around a marker after the first route got guides that the router found not
+# connected to their pins (DRT-0218), with an incremental global route and with a whole one
+# alike, while the same nets routed from a database without stored access points passed: the
+# router writes access points back for the held nets' pins too, while they are special. So
+# the pins' access is computed again, with every net regular, before the global route, and
+# every net to route must have a guide.
 proc new_guides {block} {
+    pin_access
     set args [list -congestion_iterations $::env(CONGESTION_ITERATIONS)]
     if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
         lappend args -allow_congestion
