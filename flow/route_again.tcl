@@ -55,10 +55,26 @@ proc hold_routed_nets {block} {
 # connected to their pins (DRT-0218), with an incremental global route and with a whole one
 # alike, while the same nets routed from a database without stored access points passed: the
 # router writes access points back for the held nets' pins too, while they are special. So
-# the pins' access is computed again, with every net regular, before the global route, and
-# every net to route must have a guide.
+# the stored access points go before the global route, which then reads the pins' shapes.
+# (pin_access in their place left the router's design in memory with every net regular, and
+# on release 1.6's database the next route counted 645,000 markers at 40% of its first
+# iteration.)
+proc clear_access_points {block} {
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    set count 0
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+        incr count
+    }
+    return $count
+}
+
 proc new_guides {block} {
-    pin_access
+    puts "eco: [clear_access_points $block] stored access points removed"
     set args [list -congestion_iterations $::env(CONGESTION_ITERATIONS)]
     if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
         lappend args -allow_congestion
