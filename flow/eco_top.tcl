@@ -205,6 +205,16 @@ puts "eco: $split detoured or slow long nets split by a buffer"
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# The nets that the repairs change are estimated from placement, with the platform's signal
+# wire of 32 ohm/um, while long nets route on M4 to M6 (12 to 20 ohm/um). On release 1.5 the
+# upsizing below turned a BUFx2 driving a 35 fF net on the path from s_axis_tuser[2] to
+# u_ingest.channel_q[2] into a BUFx12f; the hold repair estimated every endpoint at +10 ps or
+# more, and routed, that path came out at -6.6 ps at FF. From here on, the nets that the
+# upsizing and the setup and hold repairs change take M6's resistance and capacitance, the
+# fastest wire that they may get, so that hold is judged on their least delay; the Vt stage
+# after the route recovers the setup that this estimate hides.
+set_wire_rc -signal -layer M6
+
 # repair_design judges a routed net by its placement estimate and leaves the detours of
 # the detailed route over the limit, so the buffers and inverters that drive such nets on
 # the extracted wires, within 20% of the limit, are upsized. Within 10% and buffers alone
@@ -358,6 +368,3 @@ dict for {name signature} $clock_wires {
 }
 close $handle
 write_db $out/5_4_eco_grt.odb
-# the route stage builds its database again from LEF and this DEF, with these guides
-write_def $out/5_4_eco_grt.def
-write_guides $out/5_4_eco_grt.guide

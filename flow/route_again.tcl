@@ -1,9 +1,9 @@
-# detailed route of the nets without wires on a routed database. The detailed router routes
-# every regular net again, so each routed net is held for the route as a special net: its
-# wire is detached, its shapes become special wires that the router treats as fixed, and
-# afterwards the special wires go and the same wire is attached again; a held net's guides
-# are dropped. The clock tree and
-# every net that the ECO did not change keep the wires that they were timed with.
+# procedures of the ECO's detailed route (flow/eco_route_round.tcl) on a routed database. The
+# detailed router routes every regular net again, so each routed net is held for the route as
+# a special net: its wire is detached, its shapes become special wires that the router treats
+# as fixed, and afterwards the special wires go and the same wire is attached again; a held
+# net's guides are dropped. The clock tree and every net that the ECO did not change keep the
+# wires that they were timed with.
 
 # every routed regular net, held; returns the list of {net wire}
 proc hold_routed_nets {block} {
@@ -105,42 +105,6 @@ proc release_held_nets {held} {
     }
 }
 
-# the router may stop on a pin without an access point (DRT-1231): that pin's net loses its
-# wires, gets a new guide and the route is run again
-proc route_again {route_args block} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        set held [hold_routed_nets $block]
-        set failed [catch {detailed_route {*}$route_args} message]
-        release_held_nets $held
-        if {!$failed} {
-            return
-        }
-        puts "eco: detailed route stopped: $message"
-        set names [regexp -all -inline {[^ \t]+/[^ \t/]+} $message]
-        # the router's error carries only its code, and the pin stands in the stage's log
-        if {[llength $names] == 0 && [info exists ::env(STAGE_LOG)] && [file isfile $::env(STAGE_LOG)]} {
-            set handle [open $::env(STAGE_LOG)]
-            foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-                lappend names $pin
-            }
-            close $handle
-        }
-        set destroyed 0
-        foreach pin $names {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                incr destroyed
-            }
-        }
-        if {!$destroyed} {
-            error "eco: detailed route stopped and names no routed net: $message"
-        }
-        new_guides $block
-    }
-    error "eco: detailed route did not finish after $attempt attempts"
-}
-
 # the markers of the router's last report, as {type {nets} {x1 y1 x2 y2} layer}, box in database units
 proc route_markers {report block} {
     if {![file isfile $report]} {
@@ -178,7 +142,7 @@ proc route_markers {report block} {
 }
 
 # around each marker, the nets named in it and every signal net of a cell within grow_um of it
-# lose their wires and get new guides, so that the next route may move them; returns their names
+# lose their wires, so that the next route may move them; returns their names
 proc release_around_markers {markers block grow_um} {
     set grow [expr {round($grow_um * [$block getDbUnitsPerMicron])}]
     set boxes {}
@@ -214,6 +178,5 @@ proc release_around_markers {markers block grow_um} {
         odb::dbWire_destroy [$net getWire]
         lappend released $name
     }
-    new_guides $block
     return $released
 }

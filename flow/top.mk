@@ -129,7 +129,7 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/fill.tcl
 $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl flow/macro_libs.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
 # late port registers and setup misses that the route left, closed by super-low Vt swaps

@@ -1,0 +1,136 @@
+# one round of the ECO's detailed route, in a session of its own: the detailed router keeps
+# its design in memory after a route and does not read the database again for the next one
+# (on release 1.5's database and on release 1.6's, a second route in the same session stopped
+# with DRT-0218 on nets released after the first), so each route gets a fresh session.
+#
+# Round 1 routes the nets that the ECO left without wires. Each later round reads the previous
+# round's markers: the nets named in a marker and the signal nets of the cells around it lose
+# their wires; with no marker left, an antenna violation gets a diode and its net is routed
+# again; with neither, the round writes ECO_ROUND_DONE and routes nothing. Every net that keeps
+# its wires is held (flow/route_again.tcl).
+source [file join [file dirname [info script]] libs.tcl]
+source [file join [file dirname [info script]] route_again.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    read_db $out/5_4_eco_grt.odb
+} else {
+    read_db $out/5_4_eco_r[expr {$round - 1}].odb
+}
+set block [ord::get_db_block]
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set drc_report $reports/5_4_route_r$round.rpt
+file delete -force $drc_report
+if {$round > 1} {
+    set previous $reports/5_4_route_r[expr {$round - 1}].rpt
+    # a round whose route stopped on DRT-1231 left no report and unrouted nets
+    set markers {}
+    if {[file isfile $previous]} {
+        set markers [route_markers $previous $block]
+    }
+    puts "eco: round $round, [llength $markers] markers after the previous route, [unrouted_nets $block] nets without wires"
+    if {[llength $markers]} {
+        set names [release_around_markers $markers $block 1.5]
+        set handle [open $out/5_4_eco_released.txt a]
+        puts $handle [join $names \n]
+        close $handle
+        puts "eco: [llength $names] nets around the markers lose their wires"
+    } elseif {[unrouted_nets $block] == 0} {
+        if {[check_antennas]} {
+            set names [dict create]
+            foreach inst [$block getInsts] {
+                dict set names [$inst getName] 1
+            }
+            repair_antennas
+            set diode_nets 0
+            foreach inst [$block getInsts] {
+                if {[dict exists $names [$inst getName]]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        set handle [open $out/5_4_eco_released.txt a]
+                        puts $handle [$net getName]
+                        close $handle
+                        odb::dbWire_destroy [$net getWire]
+                        incr diode_nets
+                    }
+                }
+            }
+            puts "eco: $diode_nets nets with a new diode lose their wires"
+        } else {
+            puts "eco: round $round, nothing left to route"
+            set handle [open $out/5_4_eco_done.txt w]
+            puts $handle $round
+            close $handle
+            exit
+        }
+    }
+    new_guides $block
+} else {
+    file delete -force $out/5_4_eco_released.txt $out/5_4_eco_done.txt
+    set handle [open $out/5_4_eco_released.txt w]
+    close $handle
+    # the wires before the route, by the size of their encoding, for the stage's last check
+    set handle [open $out/5_4_eco_kept.txt w]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            puts $handle [list [$net getName] [[$net getWire] count] [[$net getWire] length]]
+        }
+    }
+    close $handle
+    puts "eco: round 1, [unrouted_nets $block] nets without wires"
+}
+puts "eco: [clear_access_points $block] stored access points removed"
+
+set iterations [expr {$round == 1 ? $::env(ECO_FIRST_ROUTE_ITER) : $::env(DETAILED_ROUTE_END_ITER)}]
+set held [hold_routed_nets $block]
+set failed [catch {detailed_route -output_drc $drc_report -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
+                       -droute_end_iter $iterations} message]
+release_held_nets $held
+if {$failed} {
+    # a pin without an access point (DRT-1231): that pin's net loses its wires, and the next
+    # round routes it on a new guide
+    puts "eco: detailed route stopped: $message"
+    file delete -force $drc_report
+    set names [regexp -all -inline {[^ \t]+/[^ \t/]+} $message]
+    if {[llength $names] == 0 && [info exists ::env(STAGE_LOG)] && [file isfile $::env(STAGE_LOG)]} {
+        set handle [open $::env(STAGE_LOG)]
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+            lappend names $pin
+        }
+        close $handle
+    }
+    set destroyed 0
+    foreach pin $names {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            set handle [open $out/5_4_eco_released.txt a]
+            puts $handle [[$iterm getNet] getName]
+            close $handle
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            incr destroyed
+        }
+    }
+    if {!$destroyed} {
+        error "eco: detailed route stopped and names no routed net: $message"
+    }
+}
+write_db $out/5_4_eco_r$round.odb
