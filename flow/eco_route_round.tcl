@@ -6,8 +6,8 @@
 # Round 1 routes the nets that the ECO left without wires. Each later round reads the previous
 # round's markers: the nets named in a marker and the signal nets of the cells around it lose
 # their wires; with no marker left, an antenna violation gets a diode and its net is routed
-# again; with neither, the round writes ECO_ROUND_DONE and routes nothing. Every net that keeps
-# its wires is held (flow/route_again.tcl).
+# again; with neither, the round writes 5_4_eco_done.txt and routes nothing. Every net that
+# keeps its wires is held (flow/route_again.tcl): in round 1 the clock nets alone.
 source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] route_again.tcl]
 set out $::env(OUT_DIR)
@@ -88,7 +88,21 @@ if {$round > 1} {
     file delete -force $out/5_4_eco_released.txt $out/5_4_eco_done.txt
     set handle [open $out/5_4_eco_released.txt w]
     close $handle
-    # the wires before the route, by the size of their encoding, for the stage's last check
+    # Only the clock nets keep their wires; every signal net is routed again on its guides
+    # (the untouched ones on those of the global route before the detailed route). With every
+    # untouched net held, the new nets found too little room where hold buffers crowd: on
+    # release 1.6's database the first round of 8 iterations ended at 224 markers, and the
+    # second, with 2,331 nets around them released, came down from 4,840 only to 362 markers
+    # in 8 iterations.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted signal nets routed again on their guides"
+    # the clock wires before the route, by the size of their encoding, for the stage's last check
     set handle [open $out/5_4_eco_kept.txt w]
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
