@@ -847,6 +847,15 @@ seventh on the routed database:
    grow and hold keeps its floor (``top_route_8``: ``u_settings.commit_last_q``
    from +47.0 to +34.9 ps with its leaf buffer).
 
+The ECO stage on the routed database keeps the clock wires as routed. Its
+route holds every clock net as a special net whose shapes the detailed
+router treats as fixed, routes every signal net again on its guides (the
+changed ones on new guides from an incremental global route), and gives
+each clock net its own wire back; each route runs in a session of its
+own, and later rounds route again the nets around the markers that a round
+leaves. The stage stops if a clock net that no marker named came out with
+other wires (``runs/top_eco_16.rst``).
+
 The alignment estimates clock wires on M5. On ``top_route_4`` the tree
 stage's M5 estimate put the registers and SRAMs within 5 ps of the offsets
 from the tiles that the extracted top showed, where M7 read them 27 and

@@ -54,6 +54,8 @@ top_grt_ra          global route             -17.8    n/a      -12.4     0 edges
 release_1_5 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_5 top     sign-off (FAIL)          +32.8    0        -6.6      0 edges    0     no slew over; hold at two stream inputs
 top_tree_nm         global route             +23.7    n/a      -21.5     0 edges    n/a   tree stage without mirroring, 6 threads
+top_eco_16          ECO route, stopped       n/a      n/a      +10.0     n/a        n/a   held wires on release_1_5, route stopped
+top_eco_16m         ECO route, stopped       +25.6    n/a      +10.0     n/a        280   M6 estimate; round 2 at 280 markers
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -100,6 +102,11 @@ The records:
   straight nets, the split of slow long nets (``top_eco_14``, too wide)
   and of two-pin nets only (``top_eco_15``), on release 1.3's routed
   database, and a resistance-aware global route (``top_grt_ra``).
+* ``top_eco_16.rst``: why release 1.5 missed hold at
+  ``u_ingest.channel_q[2]`` (the hold repair's estimate of an upsized
+  driver's net, not the clock wires), and the ECO route that keeps routed
+  wires as special nets in rounds of their own sessions (``top_eco_16``,
+  ``top_eco_16m`` and the first attempts of release 1.6).
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
