@@ -9,10 +9,18 @@ file mkdir $reports
 read_db $out/5_3_fill.odb
 set block [ord::get_db_block]
 
-# parasitics of the routed database, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_4_eco_in.spef
+# Parasitics of the routed database, one rule set for both corners, in a session of their own:
+# extract_parasitics rewrites the wires' encoding in the database, and the database that this
+# stage wrote after it in the same session had lost the routed wires' patches (cfg_clk's wire
+# went from 31 to 5 entries); with the clock wires kept through the ECO's route, release 1.6
+# then failed sign-off's routing check on 1,976 minimum-area and corner-spacing markers on
+# clock nets.
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/5_4_eco_in.spef
+    exit
+}
 # the parasitics come before the constraints, as at sign-off: the input and output budgets
 # count from the register nearest the mean clock arrival, chosen as the constraints are read;
 # read before the parasitics, the choice at SS on release 1.2 was a register clocked 8.5 ps

@@ -124,10 +124,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/route_detail.tcl
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/fill.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/fill.tcl,5_3_fill)
 
-# slew, setup and hold repair on the routed database's own extraction, with new guides for
-# the changed nets, then every signal net routed again on its guides
-$(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl flow/macro_libs.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
+# slew, setup and hold repair on the routed database's own extraction (written in a session
+# of its own), with new guides for the changed nets, then the route of the ECO
+$(TOP_BUILD)/5_4_eco_in.spef: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=extract openroad -no_init -exit flow/eco_top.tcl,5_4_eco_extract)
+
+$(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_4_eco_in.spef flow/eco_top.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=repair openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
