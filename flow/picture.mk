@@ -2,8 +2,8 @@ TOP_BUILD ?= build/vbs_top
 PICTURE_DIR ?= build/pictures
 PICTURE_TOP_DB ?= $(TOP_BUILD)/6_final.odb
 PICTURE_TILE_DB ?= build/vbs_tile/6_final.odb
-PICTURE_TOP_RUN ?= release_1_5
-PICTURE_TILE_RUN ?= release_1_5
+PICTURE_TOP_RUN ?= release_1_6
+PICTURE_TILE_RUN ?= release_1_6
 
 picture_boxes = openroad -python -no_init -exit flow/picture_units.py $(1) $(2) > $(2).log 2>&1 || (tail -30 $(2).log; exit 1)
 picture_draw = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_units_draw.py

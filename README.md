@@ -10,38 +10,44 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. At release 1.5 (commit bff0c3f, tag
-`v1.5`, `runs/release_1_5.rst`), built from a clean checkout by `make
-signoff`, the open items are:
+The design is **not signed off**. The last whole build is release 1.6
+(`runs/release_1_6.rst`): the tile and the top up to the detailed route from
+a clean checkout of 0a873b8, and the top's ECO stages and everything after
+them from c4470f0 in the same folder, after the ECO's route had been
+reworked during the run (the record lists each step). Its open items:
 
 - `vbs_tile` is OPEN on its control-logic mutant score alone: 13 of 20
   caught against 70%. The seven survivors change no output under any
   input that the feeder and result protocols allow (`tb/README.rst`,
   Limits), so the tile's run and, through the level check, the top's stay
   open.
-- `vbs_top` FAILs on one group, `slack`: hold at FF misses by 6.6 ps at
-  `u_ingest.channel_q[2]` from `s_axis_tuser[2]` and by 0.5 ps at
-  `u_ingest.low_q[12]` from `s_axis_tdata[12]` (0.2 ps at TT). Both are
-  stream port registers that the ECO's route, which routes every net
-  again, clock nets included, left later against the input budget's
-  reference register than its repair had estimated.
-- The own clock report fails at SS: `cfg_clk` registers +33.9 ps from the
-  tiles' register arrival, against 30 ps.
-- Flat timing of both levels misses hold by 17.7 ps at SS on eight
-  input paths from `s_axis_tdata`, whose budget counts from a register
-  clocked about 18 ps earlier in the flat view than in the top's own
-  run, and by 4.8 ps at FF at `u_ingest.channel_q[2]`.
+- `vbs_top` FAILs on `routing`, `slack` and `electrical`. Routing: 1,976
+  minimum-area and corner-spacing markers, all on clock nets, whose wires
+  the ECO's route now keeps: the ECO stage's extraction had rewritten their
+  encoding in the same session and their patches were lost (fixed after
+  this release, 3eb1823, not yet built). Slack: hold at FF misses by
+  4.0 ps on three endpoints (`u_result_stage_0.data_q[51]` to the scan
+  input of `g_feeder[0].u_feeder.offer_flags_q[0]`, and
+  `u_ingest.channel_q[5]`). Electrical: one pin, `place9416/A`, at 389 ps
+  against 320 ps.
+- The own clock report fails at SS: the SRAM clock pins -30.7 ps from the
+  tiles' register arrival, against 30 ps (`core_clk` registers -1.1 ps,
+  `cfg_clk` registers +13.8 ps). Before the ECO the same tree read
+  -26.0 ps, and at FF the `core_clk` registers -32.3 ps.
 
-The top's `electrical` group, which failed release 1.3 on five pin slews,
-passes: the ECO stage now splits two-pin nets that are detoured or slow by
-their wire alone (`runs/top_eco_14.rst`). Routing, LVS and DRC of the top are clean, its setup passes (+32.8 ps
-at SS), port skew is 40.7 ps (47.15 ps) and the clock slew 40.9 ps
-(60 ps). The own scan flush,
-four-state check, utilization, channels, SLVT share, port registers and
-every accumulator loop in flat timing pass. After this release the top's
-tree stage no longer mirrors cells, since that step does not repeat from
-run to run (`runs/release_1_5.rst`); that flow is not yet built from a
-clean checkout.
+What release 1.6 settled: release 1.5's hold miss at
+`u_ingest.channel_q[2]` came from the ECO's hold repair, which timed an
+upsized driver's 35 fF net on the platform's slow placement wire, not from
+the clock wires (`runs/top_eco_16.rst`); the ECO now estimates changed nets
+on M6's wire. Flat timing now counts the port budgets from the registers
+that the top's own sign-off resolves, and agrees with it (release 1.5's
+levels: SS hold from -17.7 to +0.6 ps). The tree stage without mirroring
+repeated its trial exactly (global route +23.7 ps setup, -21.5 ps hold
+before the ECO, at 6 and at 8 threads).
+
+Release 1.5 is commit bff0c3f (tag `v1.5`, `runs/release_1_5.rst`), built
+by one `make signoff` from a clean checkout. There the top FAILed on hold at
+FF by 6.6 ps alone; routing, LVS, DRC and every pin slew passed.
 
 Release 1.3 is commit fa815c3 (tag `v1.3`, `runs/release_1_3.rst`). There
 the top FAILed on five pin slews, and flat timing missed hold by 2.5 ps at
@@ -155,16 +161,18 @@ a list of the files and their commit into `build/handoff`.
 
 ## Open items
 
-The mutant score, the level check and flat timing stand in
-`signoff/pending` with their figures and causes; the top's hold miss and
-the clock report's miss of release 1.5 are failures, not pending items.
+The mutant score and the level check stand in `signoff/pending` with their
+figures and causes; the top's routing, hold and slew misses and the clock
+report's miss of release 1.6 are failures, not pending items. Flat timing
+now counts the port budgets from the top's own reference registers and is
+no longer pending: where it fails, it shows the top's own misses.
 In short:
 
 | item | state |
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top hold | at release 1.5 -6.6 ps at FF at `u_ingest.channel_q[2]` from `s_axis_tuser[2]` and -0.5 ps at `u_ingest.low_q[12]` from `s_axis_tdata[12]` (-0.2 ps at TT): the ECO's route, which routes every net again, clock nets included, took hold from +10.0 ps on its repair's estimate to -8.8 ps; `channel_q[2]`'s leaf buffer takes 60.2 ps at FF, 79 ps after the budget's reference register; the stream's control inputs get none of the extra 15 ps of input hold margin (`runs/release_1_5.rst`) |
-| clock report | `cfg_clk` registers +33.9 ps from the tiles' register arrival at SS (30 ps), against +25.9 ps at release 1.3, on a tree that the ECO's route routed again |
-| flat timing | hold -17.7 ps at SS on eight input paths from `s_axis_tdata` in the flat view of release 1.5, which counts the input budget from a register clocked about 18 ps earlier than the top's own run does; -4.8 ps at FF at `u_ingest.channel_q[2]`, the top's own miss |
-| top slew | passes at release 1.5 (five pins over 320 ps at release 1.3): the ECO stage splits two-pin nets that are detoured or slow by their wire alone (`runs/top_eco_14.rst`) |
+| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction now has a session of its own (3eb1823), not yet built |
+| top hold | at release 1.6 -4.0 ps at FF on three endpoints (a scan input of `g_feeder[0].u_feeder` from `u_result_stage_0`, and `u_ingest.channel_q[5]`): the ECO's repair estimated +10.0 ps and the Vt stage entered at -5.0 ps, with every signal net routed again; release 1.5's -6.6 ps at `u_ingest.channel_q[2]` came from the estimate of an upsized driver's net (`runs/top_eco_16.rst`) |
+| clock report | at release 1.6 the SRAM clock pins -30.7 ps from the tiles' register arrival at SS (30 ps); before the ECO the same tree read -26.0 ps at SS and the `core_clk` registers -32.3 ps at FF: the tree stage aligns at SS alone |
+| top slew | at release 1.6 one pin, `place9416/A`, at 389 ps at SS (320 ps), on a net that the ECO's route routed again; none at release 1.5 |
