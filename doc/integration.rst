@@ -289,8 +289,8 @@ The SRAM's Liberty is a typical view only. The block's constraints derate
 its delays by a further 10% at every corner, which makes its 218 ps access
 240 ps. Every figure that depends on that view is an estimate:
 
-* the top's setup and hold slack (+32.8 ps setup at SS and -6.6 ps hold at
-  FF in ``release_1_5``)
+* the top's setup and hold slack (+11.0 ps setup at SS and -4.0 ps hold at
+  FF in ``release_1_6``)
 * the flat timing of both levels, apart from the accumulator loops inside
   the tiles
 * the feeder path slack (+165.4 ps setup at SS and +227.7 ps hold at FF in

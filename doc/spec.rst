@@ -1277,17 +1277,17 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +32.8 ps
-     - ``release_1_5``
+     - +11.0 ps
+     - ``release_1_6``
    * - top hold, SS, TT and FF (estimate)
-     - +0.6, -0.2 and -6.6 ps (stream inputs into ``u_ingest.low_q[12]`` and ``u_ingest.channel_q[2]``)
-     - ``release_1_5``
+     - +17.4, +11.2 and -4.0 ps (a scan input of ``g_feeder[0].u_feeder`` and ``u_ingest.channel_q[5]``)
+     - ``release_1_6``
    * - flat setup and hold, SS (estimate)
-     - +32.2 ps and -17.7 ps (eight paths from ``s_axis_tdata``)
-     - ``release_1_5``
+     - +11.0 ps and +17.4 ps
+     - ``release_1_6``
    * - flat hold, FF (estimate)
-     - -4.8 ps (``u_ingest.channel_q[2]``)
-     - ``release_1_5``
+     - -4.0 ps (the top's own three endpoints)
+     - ``release_1_6``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
      - ``release_1_5``
@@ -1307,4 +1307,6 @@ net again from a new global route; the ECO and Vt stages of ``top_route_6v``
 close both, and release 1.1, built by one ``make signoff`` from a clean
 checkout, meets both (+13.4 ps setup, +2.5 ps hold at FF), as does
 release 1.3 (+18.6 ps setup, +5.4 ps hold at FF). Release 1.5 meets setup
-(+32.8 ps) and misses hold at FF by 6.6 ps at two stream input paths.
+(+32.8 ps) and misses hold at FF by 6.6 ps at two stream input paths;
+release 1.6 meets setup (+11.0 ps) and misses hold at FF by 4.0 ps on
+three endpoints.

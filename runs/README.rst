@@ -56,6 +56,8 @@ release_1_5 top     sign-off (FAIL)          +32.8    0        -6.6      0 edges
 top_tree_nm         global route             +23.7    n/a      -21.5     0 edges    n/a   tree stage without mirroring, 6 threads
 top_eco_16          ECO route, stopped       n/a      n/a      +10.0     n/a        n/a   held wires on release_1_5, route stopped
 top_eco_16m         ECO route, stopped       +25.6    n/a      +10.0     n/a        280   M6 estimate; round 2 at 280 markers
+release_1_6 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_6 top     sign-off (FAIL)          +11.0    0        -4.0      0 edges    1976  clock wires kept, their patches lost
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -102,6 +104,11 @@ The records:
   straight nets, the split of slow long nets (``top_eco_14``, too wide)
   and of two-pin nets only (``top_eco_15``), on release 1.3's routed
   database, and a resistance-aware global route (``top_grt_ra``).
+* ``release_1_6.rst``: release 1.6, the tree stage without mirroring and
+  the ECO route that keeps the clock wires, built from a clean clone with
+  the ECO stages reworked during the run; the top fails on the kept clock
+  wires' lost patches, hold at FF by 4.0 ps and one slew, and flat timing
+  equals the top's own figures.
 * ``top_eco_16.rst``: why release 1.5 missed hold at
   ``u_ingest.channel_q[2]`` (the hold repair's estimate of an upsized
   driver's net, not the clock wires), and the ECO route that keeps routed
@@ -121,7 +128,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``release_1_5`` with the cells coloured by unit, the
+``release_1_6`` with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.

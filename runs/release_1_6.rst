@@ -96,3 +96,91 @@ Sign-off of vbs_tile
 (13 of 20 control mutants caught, 65% against 70%), figures as release
 1.5 (setup +26.8 ps at SS, hold +3.2 ps at FF, 42,299 cells, 17.6 mW).
 ``--release``: **FAIL** on ``mutants`` alone (726 s).
+
+Sign-off of vbs_top
+-------------------
+
+``signoff run signoff/vbs_top.toml --record``: **FAIL**, 24 groups passed;
+failed: routing, drc, slack, electrical; open: levels (2,509 s).
+
+============================== ============================================
+group                          result
+============================== ============================================
+routing                        FAIL: 1,976 markers, all on clock nets or
+                               between a clock net and a signal net: 1,919
+                               minimum-area (1,675 on M2) and 57
+                               corner-spacing; 708,940 um of wire
+drc                            FAIL on the deck's windows: 16 M2.S.6 and
+                               36 M3.S.6 (corner to corner), 1,512
+                               V1.M2.EN.2 (V1 enclosure by M2)
+slack                          FAIL: hold -4.0 ps at FF
+                               (``u_result_stage_0.data_q[51]`` to the
+                               scan input of
+                               ``g_feeder[0].u_feeder.offer_flags_q[0]``;
+                               3 endpoints, -7.2 ps in all, among them
+                               ``u_ingest.channel_q[5]``); +11.2 ps at
+                               TT and +17.4 ps at SS; setup +11.0 ps at
+                               SS (``s_axis_tvalid`` to the enable of
+                               ``u_ingest``'s south clock gate)
+electrical                     FAIL: ``place9416/A`` at 389 ps at SS
+                               (320 ps)
+clocks                         PASS: port skew 37.6 ps at SS against
+                               47.15 ps
+ir                             PASS: 1.54% (VSS), 1.36% (VDD)
+lvs                            PASS
+power                          PASS: 236.0 mW
+levels                         OPEN: the tile's own run is OPEN
+every other group              PASS
+============================== ============================================
+
+The routing and DRC markers lie on the clock wires that the ECO's route
+kept. The ECO stage extracted the routed database's parasitics in the same
+session as its repair, and the database that it wrote afterwards carried
+the clock wires in another encoding: ``cfg_clk``'s wire had 31 entries in
+``5_3_fill.odb`` and 5 in ``5_4_eco_grt.odb``, and
+``clknet_3_4_0_core_clk_regs``'s 497 and 84, with the same number of path
+shapes. The entries lost are the router's patches, and the minimum-area and
+enclosure markers are where those patches were. Release 1.5 routed every
+net again after the ECO and passed both checks; the Vt stage had already
+met the same effect and extracts in a session of its own. The ECO stage's
+extraction now has its own session too (3eb1823), which this release did
+not build.
+
+Hold at FF: the ECO's repair ended at +10.0 ps on its estimate, and the
+Vt stage entered at -5.0 ps on the routed database, with every signal net
+routed again; the three endpoints are a scan shift path and a stream input
+register. The one slew is on a net that the route routed again, as in
+release 1.3.
+
+Own checks
+----------
+
+==================== ========================================================
+check                result
+==================== ========================================================
+clock report         FAIL at the top, SS: SRAM clock pins -30.7 ps from the
+                     tiles' register arrival (520.4 ps), against 30 ps;
+                     ``core_clk`` registers -1.1 ps with a spread of
+                     85.7 ps, ``cfg_clk`` registers +13.8 ps; the tile
+                     passed at SS, and FF was not reached. The same tree
+                     before the ECO (``5_3_fill.odb`` with the ECO stage's
+                     extraction) read -18.3, +7.2 and -26.0 ps at SS, and
+                     the ``core_clk`` registers -32.3 ps at FF.
+scan flush           PASS: tile 4 chains, 6,724 flops; top 20 chains,
+                     56,550 flops
+four-state           PASS at both levels
+check-final          PASS at both levels (utilization 61.8% and 55.0%,
+                     channels, SLVT share 0.1%, port registers)
+flat accumulators    PASS: 40 loops, +43.1 ps setup and +83.9 ps hold at
+                     SS, +38.8 ps hold at FF
+flat timing          after the top's sign-off, with its reference registers:
+                     PASS at SS (setup +11.0 ps, hold +17.4 ps, the top's
+                     own figures); FAIL at FF, hold -4.0 ps on 3 endpoints
+                     (-7.2 ps in all), the top's own misses
+==================== ========================================================
+
+``make handoff RUN_NAME=release_1_6`` then wrote the hand-off views
+(115 s). The top's ``--release`` run was started and stopped unfinished,
+since it would not have ended within the session. A local CI run of a clean clone of 26e6afd (``CI_CORES=6``,
+empty HOME, beside the release) passed 8 of 8 lanes, the longest (top
+mutants) in 1,380 s.

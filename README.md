@@ -10,7 +10,7 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. The last whole build is release 1.6
+The design is **not signed off**. The last build of both levels is release 1.6
 (`runs/release_1_6.rst`): the tile and the top up to the detailed route from
 a clean checkout of 0a873b8, and the top's ECO stages and everything after
 them from c4470f0 in the same folder, after the ECO's route had been
@@ -34,6 +34,8 @@ reworked during the run (the record lists each step). Its open items:
   tiles' register arrival, against 30 ps (`core_clk` registers -1.1 ps,
   `cfg_clk` registers +13.8 ps). Before the ECO the same tree read
   -26.0 ps, and at FF the `core_clk` registers -32.3 ps.
+- Flat timing of both levels fails at FF with the top's own three hold
+  endpoints (-4.0 ps); at SS it passes and equals the top's figures.
 
 What release 1.6 settled: release 1.5's hold miss at
 `u_ingest.channel_q[2]` came from the ECO's hold repair, which timed an
@@ -90,21 +92,21 @@ synthesis.
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
 | SLVT share | at most 35% | 0.1% in the tile, 0.2% of the top's own cells, 0.1% in the block | `check-final` in `release_1_5`, bff0c3f |
-| top setup and hold, routed | at least 0 | +32.8 ps (SS setup, `s_axis_tvalid` to the south clock gate of `u_ingest`), +0.6 ps (SS hold), **-0.2 ps (TT hold)**, **-6.6 ps (FF hold, `s_axis_tuser[2]` to `u_ingest.channel_q[2]`, 2 endpoints)** | `release_1_5`, bff0c3f |
-| top port skew | at most 47.15 ps | 40.7 ps (SS) | `release_1_5`, bff0c3f |
+| top setup and hold, routed | at least 0 | +11.0 ps (SS setup, `s_axis_tvalid` to the south clock gate of `u_ingest`), +17.4 ps (SS hold), +11.2 ps (TT hold), **-4.0 ps (FF hold, `u_result_stage_0.data_q[51]` to a scan input of `g_feeder[0]`, 3 endpoints)** | `release_1_6`, c4470f0 |
+| top port skew | at most 47.15 ps | 37.6 ps (SS) | `release_1_6`, c4470f0 |
 | top clock slew | at most 60 ps | 40.9 ps | `release_1_5`, bff0c3f |
-| top slew | at most 320 ps | no pin over 320 ps at any corner | `release_1_5`, bff0c3f |
+| top slew | at most 320 ps | **one pin over: `place9416/A`, 389 ps at SS** | `release_1_6`, c4470f0 |
 | top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um) | `check-final-top` in `release_1_5`, bff0c3f |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_5`, bff0c3f |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **`cfg_clk` registers +33.9 ps** at SS; `core_clk` registers +9.7 ps, spread 65.3 ps; SRAM clock pins -20.6 ps; FF not reached | `clock-report` in `release_1_5`, bff0c3f |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_5`, bff0c3f |
-| flat timing of both routed levels | at least 0 | +32.2 ps setup (SS), **-17.7 ps hold (SS, 8 endpoints from `s_axis_tdata`)**, **-4.8 ps hold (FF, `u_ingest.channel_q[2]`)** | `flat-timing` in `release_1_5`, bff0c3f |
-| top static IR drop | at most 2% | 1.54% at worst | `release_1_5`, bff0c3f |
-| top DRC | clean | clean on the deck's windows | `release_1_5`, bff0c3f |
-| top routing and LVS | clean | clean | `release_1_5`, bff0c3f |
-| block power (workload run, TT) | none | 236.0 mW | `release_1_5`, bff0c3f |
-| CI run time | about 20 minutes | 692 s; 1,449 s on 6 cores beside a release run (longest lane, top mutants) | the landing CI of 138ca00; a clean clone of cf8d540 (`CI_CORES=6`) with an empty HOME, 8 of 8 passed |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **SRAM clock pins -30.7 ps** at SS; `core_clk` registers -1.1 ps, spread 85.7 ps; `cfg_clk` registers +13.8 ps; FF not reached | `clock-report` in `release_1_6`, c4470f0 |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_6`, c4470f0 |
+| flat timing of both routed levels | at least 0 | +11.0 ps setup (SS), +17.4 ps hold (SS), **-4.0 ps hold (FF, the top's own three endpoints)**, port budgets from the top's own reference registers | `flat-timing` in `release_1_6`, c4470f0 |
+| top static IR drop | at most 2% | 1.54% at worst | `release_1_6`, c4470f0 |
+| top DRC | clean | **52 corner-spacing and 1,512 V1 enclosure markers on the deck's windows**, on the kept clock wires | `release_1_6`, c4470f0 |
+| top routing and LVS | clean | **routing: 1,976 minimum-area and corner-spacing markers on clock nets**; LVS clean | `release_1_6`, c4470f0 |
+| block power (workload run, TT) | none | 236.0 mW | `release_1_6`, c4470f0 |
+| CI run time | about 20 minutes | 692 s; 1,380 s on 6 cores beside a release run (longest lane, top mutants) | the landing CI of 138ca00; a clean clone of 26e6afd (`CI_CORES=6`) with an empty HOME, 8 of 8 passed |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
