@@ -148,8 +148,10 @@ foreach clock {core_clk cfg_clk} {
     }
 }
 # SRAM branch: an H-tree over the sixteen SRAM clock pins with a delay of its own at its
-# root, aimed 5 ps ahead of the tiles' registers, which after legalizing and repair clocked
-# them 15 to 20 ps further ahead; their inputs then need little hold repair
+# root, aimed 15 ps after the tiles' registers on this stage's estimate. Aimed 5 ps ahead of
+# them (release 1.6), the routed top clocked the SRAM pins 30.7 ps ahead of the tiles'
+# registers at SS and 19.4 ps at FF, over the clock report's 30 ps bound at SS; 20 ps later
+# on the estimate is one more delay buffer and puts them near 12 ps ahead at SS
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -210,7 +212,7 @@ foreach column $columns index {0 1 2 3} {
 }
 global_connect
 estimate_parasitics -placement
-set early [expr {$target - 5.0 - [mean_arrival [get_pins u_sram_*/clk]]}]
+set early [expr {$target + 15.0 - [mean_arrival [get_pins u_sram_*/clk]]}]
 set count [expr {int(round($early / 18.0))}]
 if {$count > 0} {
     delay_pin [[$block findInst clkbuf_srams_root] findITerm A] $count clkbuf_srams_delay

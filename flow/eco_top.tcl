@@ -123,8 +123,8 @@ proc wire_length {wire} {
     }
     return $length
 }
-# slew at SS of a database pin, on the extracted parasitics
-proc pin_slew {iterm} {
+# the timer's pin of a database pin
+proc timer_pin {iterm} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -133,6 +133,12 @@ proc pin_slew {iterm} {
     if {$pin eq "NULL" || $pin eq ""} {
         error "eco: pin $name is not found by the timer"
     }
+    return $pin
+}
+# slew at SS of a database pin, on the extracted parasitics
+proc pin_slew {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [timer_pin $iterm]
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
         error "eco: pin $name has no slew"
@@ -210,6 +216,74 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $split detoured or slow long nets split by a buffer"
+
+# A net of several loads keeps its shape, but its far loads that read over 250 ps here get a
+# buffer halfway to them, driving those loads alone (loads within 30 um of each other share
+# one). On release 1.6 net12945 ran 140 um from a BUFx16f at (201, 201) um to place9416 at
+# (60, 201) um, with a hold buffer beside the driver as its second load; the two-pin rule
+# above passed it over, its far load read 452 ps here and 389 ps at sign-off, over the
+# 320 ps limit. Every other load of several-load nets on release 1.6 that was over 50 um
+# from its driver stayed under the limit through the ECO's route; taking the two-pin rule's
+# wire share of 150 ps instead (trial top_eco_17) buffered 331 loads on 264 nets.
+set far_split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] < 3} continue
+    set drivers_of_net {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { lappend drivers_of_net $pin }
+    }
+    if {[llength $drivers_of_net] != 1} continue
+    if {[wire_length [$net getWire]] < 100 * $dbu} continue
+    set iterm [lindex $drivers_of_net 0]
+    lassign [$iterm getAvgXY] ok dx dy
+    if {!$ok} {
+        set dx [[[$iterm getInst] getBBox] xCenter]
+        set dy [[[$iterm getInst] getBBox] yCenter]
+    }
+    # groups of far slow loads: {x y pins slews}
+    set groups {}
+    foreach pin [$net getITerms] {
+        if {$pin eq $iterm} continue
+        lassign [$pin getAvgXY] ok x y
+        if {!$ok} {
+            set x [[[$pin getInst] getBBox] xCenter]
+            set y [[[$pin getInst] getBBox] yCenter]
+        }
+        if {(abs($x - $dx) + abs($y - $dy)) < 50 * $dbu} continue
+        set load_slew [pin_slew $pin]
+        if {$load_slew <= 250} continue
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy pins slews
+            if {abs($x - $gx) + abs($y - $gy) < 30 * $dbu} {
+                lset groups $index [list $gx $gy [linsert $pins end $pin] [linsert $slews end $load_slew]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list $pin] [list $load_slew]]
+        }
+    }
+    foreach group $groups {
+        lassign $group x y pins slews
+        set timer_pins {}
+        foreach pin $pins { lappend timer_pins [timer_pin $pin] }
+        set mx [expr {($dx + $x) / 2.0 / $dbu}]
+        set my [expr {($dy + $y) / 2.0 / $dbu}]
+        set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+                          -load_pins $timer_pins -location [list $mx $my] -buffer_name eco_far_$far_split]
+        if {$inserted eq "" || [sta::sta_to_db_inst $inserted] eq "NULL"} {
+            error "eco: the buffer for far loads of [$net getName] was not inserted"
+        }
+        puts [format "eco: %s: %d loads %.1f um from its driver, up to %.1f ps, buffer at (%.1f, %.1f) um" \
+                  [$net getName] [llength $pins] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] \
+                  [tcl::mathfunc::max {*}$slews] $mx $my]
+        incr far_split
+    }
+}
+puts "eco: $far_split groups of far loads of several-load nets buffered"
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -292,7 +366,12 @@ proc input_min_delay {delay} {
     set_input_delay {*}$::cfg -min $delay [get_ports {scan_in[19]}]
 }
 input_min_delay [expr {-$::env(INPUT_HOLD_MARGIN_PS)}]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
+# The hold margin here is ECO_HOLD_MARGIN_PS, wider than the earlier stages' margin: the ECO's
+# route lays every signal net anew, and on release 1.6 three endpoints repaired to +10.0 ps
+# on this stage's estimate at FF read -4.0, -2.9 and -0.2 ps after it (a scan shift path
+# into g_feeder[0].u_feeder.offer_flags_q[0] and the stream input into
+# u_ingest.channel_q[5]), a loss of up to 14 ps.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
 }
 input_min_delay 0

@@ -130,7 +130,7 @@ $(TOP_BUILD)/5_4_eco_in.spef: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=extract openroad -no_init -exit flow/eco_top.tcl,5_4_eco_extract)
 
 $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_4_eco_in.spef flow/eco_top.tcl flow/macro_libs.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=repair openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
+	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=repair ECO_HOLD_MARGIN_PS=20 openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
