@@ -441,7 +441,27 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco: [dict size $touched] nets touched, $clock_touched of them clock nets, get new guides"
+# The incremental global route rips up nets through its overflow, and a ripped-up net loses
+# its routed wire: on release 1.6 57 of the 586 clock nets, none of whose pins had changed,
+# lost theirs, and with this stage's 2,776 new cells on that database 224 did. The clock
+# wires are detached from their nets for the global route and attached again after it.
+set detached {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && \
+            ![dict exists $touched [$net getName]]} {
+        set wire [$net getWire]
+        $wire detach
+        lappend detached $net $wire
+    }
+}
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt -verbose
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+}
+puts "eco: [expr {[llength $detached] / 2}] clock nets' wires kept through the global route"
 
 # The untouched nets keep their wires: the route stage holds them as special wires while the
 # detailed router routes only the touched nets, so that the clock tree keeps the wires it was
