@@ -145,8 +145,17 @@ $(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/po
 	$(call top_run,$(TOP_BACKEND_ENV) VT_INPUT=5_4_eco VT_STEP=swap VT_SETUP_MARGIN_PS=10 PORT_TRIM_PS=40 \
 		openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_vt.odb flow/final.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_5_vt openroad -no_init -exit flow/final.tcl,6_final)
+# the hold endpoints that the ECO's route left under 5 ps get hold buffers on the routed
+# database's own extraction, and only their nets are routed, every other wire held
+$(TOP_BUILD)/5_6_hold_in.spef: $(TOP_BUILD)/5_5_vt.odb flow/eco_hold_top.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=extract openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold_extract)
+
+$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_6_hold_in.spef flow/eco_hold_top.tcl flow/route_again.tcl flow/macro_libs.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 \
+		openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_hold.odb flow/final.tcl
+	$(call top_run,$(TOP_BACKEND_ENV) FINAL_INPUT=5_6_hold openroad -no_init -exit flow/final.tcl,6_final)
 
 # the tile's GDS goes in whole; the SRAMs have no layout in the kit, so their cells stay empty
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/gds.sh build/vbs_tile/6_final.gds

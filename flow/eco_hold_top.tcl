@@ -1,0 +1,192 @@
+# hold ECO on the routed top after the Vt stage: the endpoints that the ECO's route left under
+# HOLD_FIX_MARGIN_PS get hold buffers, and only the nets that changed are routed; every other
+# net, clock and signal, is held with the wires that it was timed with (flow/route_again.tcl).
+# The ECO stage before it routes every signal net again after its own hold repair, and its
+# estimate does not survive that route: on release 1.6's database a repair to +10.0 ps at FF
+# ended at -5.0 ps, and with a 20 ps margin (trial top_eco_17) at +0.4 ps. Here the repair
+# reads the routed database's own extraction and a handful of nets change, so its estimate
+# stands.
+source [file join [file dirname [info script]] libs.tcl]
+source [file join [file dirname [info script]] macro_libs.tcl]
+source [file join [file dirname [info script]] route_again.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $out/$::env(HOLD_INPUT).odb
+set block [ord::get_db_block]
+
+# the parasitics come from a session of their own: extract_parasitics rewrites the wires'
+# encoding, and a database written after it in the same session lost the wires' patches
+if {$::env(HOLD_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/5_6_hold_in.spef
+    exit
+}
+if {$::env(HOLD_STEP) ne "repair"} {
+    error "hold: HOLD_STEP is extract or repair, not $::env(HOLD_STEP)"
+}
+
+# parasitics before constraints, as at sign-off
+foreach corner $corners {
+    read_spef -corner $corner $out/5_6_hold_in.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# the new nets are estimated on M6's wire, as in the ECO stage
+est::set_parasitics_src placement
+set_wire_rc -signal -layer M6
+# shift and capture alike, as at sign-off's two modes
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+
+set before [dict create]
+set origin [dict create]
+set net_terms [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set origin [$inst getName] [$inst getOrigin]
+}
+foreach net [$block getNets] {
+    dict set net_terms [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set margin $::env(HOLD_FIX_MARGIN_PS)
+if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 1} message]} {
+    error "hold: hold repair stopped: $message"
+}
+report_checks -path_delay min -group_path_count 5 -format end
+report_worst_slack -max
+report_worst_slack -min
+
+# with nothing under the margin the routed database stands as it is
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+if {$changed == 0} {
+    puts "hold: no endpoint under the margin, nothing changed"
+    write_db $out/5_6_hold.odb
+    exit
+}
+
+# new cells are placed among the fixed ones, in the room of the filler and decap cells, which
+# are placed again after the route
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+set locked {}
+set new_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr new_cells
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "hold: $new_cells new or resized cells"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of new, resized or moved cells and the nets that gained or lost a pin lose their
+# wires; the clock nets may not be among them
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
+    if {!$moved} {
+        lassign [dict get $origin $name] x y
+        lassign [$inst getOrigin] nx ny
+        set moved [expr {$x != $nx || $y != $ny}]
+    }
+    if {$moved} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $net_terms $name] || [dict get $net_terms $name] != $terms} {
+        dict set touched $name $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getSigType] eq "CLOCK"} {
+        error "hold: clock net [$net getName] changed"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "hold: [dict size $touched] nets lose their wires: [lrange [dict keys $touched] 0 19]"
+if {[dict size $touched] == 0} {
+    error "hold: $new_cells cells changed but no net lost its wires"
+}
+
+# guides for the nets without wires from a global route of the whole design, then every
+# routed net held and the detailed route of the rest, in this session's only route
+new_guides $block
+set held [hold_routed_nets $block]
+set drc_report $reports/5_6_hold_route.rpt
+file delete -force $drc_report
+set failed [catch {detailed_route -output_drc $drc_report -or_seed 42 -verbose 1 \
+                       -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)} message]
+release_held_nets $held
+if {$failed} {
+    error "hold: detailed route stopped: $message"
+}
+set markers [route_markers $drc_report $block]
+if {[llength $markers]} {
+    error "hold: [llength $markers] markers after the route, first [lindex $markers 0]"
+}
+set unrouted {}
+foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "hold: [llength $unrouted] changed nets without wires: [lrange $unrouted 0 9]"
+}
+if {[check_antennas]} {
+    error "hold: antenna violations after the route"
+}
+puts "hold: [dict size $touched] nets routed, no marker, no antenna violation"
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+write_db $out/5_6_hold.odb
