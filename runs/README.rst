@@ -58,6 +58,9 @@ top_eco_16          ECO route, stopped       n/a      n/a      +10.0     n/a    
 top_eco_16m         ECO route, stopped       +25.6    n/a      +10.0     n/a        280   M6 estimate; round 2 at 280 markers
 release_1_6 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_6 top     sign-off (FAIL)          +11.0    0        -4.0      0 edges    1976  clock wires kept, their patches lost
+top_eco_17          ECO route, stopped       +11.3    n/a      +20.0     n/a        n/a   release_1_6 DB; 224 clock wires lost
+top_eco_17b         Vt stage, not signed off +13.7    0        +0.4      n/a        0     clock wires kept through the ECO
+top_hold_17         final, not signed off    +13.7    0        +5.5      n/a        0     hold ECO stage: 4 buffers, 8 nets
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -114,6 +117,12 @@ The records:
   driver's net, not the clock wires), and the ECO route that keeps routed
   wires as special nets in rounds of their own sessions (``top_eco_16``,
   ``top_eco_16m`` and the first attempts of release 1.6).
+* ``top_eco_17.rst``: release 1.6's hold, slew and clock-wire misses read
+  at their cause, and the trials on its routed database that shaped
+  release 1.7's ECO stages: the wider hold margin and the far-load split
+  (``top_eco_17``), the clock wires kept through the ECO's global route
+  (``top_eco_17b``) and the hold ECO stage that routes only its own nets
+  (``top_hold_17``).
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
