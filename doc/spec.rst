@@ -823,9 +823,10 @@ seventh on the routed database:
    adds about 18 ps.
 4. The sixteen SRAM clock pins hang on an H-tree of their own, four columns
    of four, with its trunk placed as in step 2 and a delay chain at its own
-   root. The chain is aimed 5 ps ahead of the target, which after
-   legalizing and repair clocks the SRAMs 12 to 23 ps ahead, so that the
-   write inputs need little hold repair and the read data starts early.
+   root. The chain is aimed 15 ps after the target: aimed 5 ps ahead of
+   it, the routed top of release 1.6 clocked the SRAMs 30.7 ps ahead of
+   the tiles' registers at SS and 19.4 ps at FF, over the clock report's
+   30 ps at SS.
 5. Each clock gate whose registers' mean arrival lies more than 16 ps
    before the clock's mean over the top's registers gets one ``BUFx12f``
    ahead of its clock pin per round, for up to four rounds, since one such
@@ -854,7 +855,16 @@ changed ones on new guides from an incremental global route), and gives
 each clock net its own wire back; each route runs in a session of its
 own, and later rounds route again the nets around the markers that a round
 leaves. The stage stops if a clock net that no marker named came out with
-other wires (``runs/top_eco_16.rst``).
+other wires (``runs/top_eco_16.rst``). The clock wires are detached from
+their nets while the stage's incremental global route runs, which would
+otherwise rip them up through its overflow (224 of 586 clock nets in
+``top_eco_17``). The stage repairs hold to 20 ps on its estimate, since its
+route of every signal net loses up to 20 ps of it (``runs/top_eco_17.rst``).
+
+A hold ECO stage follows the Vt stage: on the routed database's own
+extraction the endpoints under 5 ps of hold get hold buffers, and only
+their nets are routed while every other net, clock and signal, is held
+(``top_hold_17``: 4 buffers, 8 nets, FF hold from +0.4 to +5.5 ps).
 
 The alignment estimates clock wires on M5. On ``top_route_4`` the tree
 stage's M5 estimate put the registers and SRAMs within 5 ps of the offsets
