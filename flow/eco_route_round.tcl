@@ -48,7 +48,27 @@ if {$round > 1} {
     }
     puts "eco: round $round, [llength $markers] markers after the previous route, [unrouted_nets $block] nets without wires"
     if {[llength $markers]} {
-        set names [release_around_markers $markers $block 1.5]
+        # Round 2 releases only the signal nets that the markers name, so long as there are
+        # any: on release 1.7's database round 1 left one short between a signal net and a
+        # held clock leaf net, and releasing both with the 177 nets within 1.5 um of it, every
+        # other net held, gave 1,895 markers and still 653 after eight iterations. Later
+        # rounds release the nets around the markers.
+        set names {}
+        if {$round == 2} {
+            foreach marker $markers {
+                foreach name [lindex $marker 1] {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                    if {[$net getWire] ne "NULL" && [lsearch -exact $names $name] < 0} {
+                        odb::dbWire_destroy [$net getWire]
+                        lappend names $name
+                    }
+                }
+            }
+        }
+        if {[llength $names] == 0} {
+            set names [release_around_markers $markers $block 1.5]
+        }
         set handle [open $out/5_4_eco_released.txt a]
         puts $handle [join $names \n]
         close $handle
