@@ -48,17 +48,18 @@ if {$round > 1} {
     }
     puts "eco: round $round, [llength $markers] markers after the previous route, [unrouted_nets $block] nets without wires"
     if {[llength $markers]} {
-        # Round 2 releases only the signal nets that the markers name, so long as there are
-        # any: on release 1.7's database round 1 left one short between a signal net and a
-        # held clock leaf net, and releasing both with the 177 nets within 1.5 um of it, every
-        # other net held, gave 1,895 markers and still 653 after eight iterations. Later
-        # rounds release the nets around the markers.
+        # Round 2 releases only the nets that the markers name, clock nets among them: on
+        # release 1.7's database round 1 left one short between a signal net and a held clock
+        # leaf net; releasing both with the 177 nets within 1.5 um of them, every other net
+        # held, gave 1,895 markers and still 653 after eight iterations, and releasing the
+        # signal net alone left 12 markers against the clock wire. Later rounds release the
+        # nets around the markers.
         set names {}
         if {$round == 2} {
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
                     set net [$block findNet $name]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                    if {$net eq "NULL" || [$net isSpecial]} continue
                     if {[$net getWire] ne "NULL" && [lsearch -exact $names $name] < 0} {
                         odb::dbWire_destroy [$net getWire]
                         lappend names $name
