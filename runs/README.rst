@@ -61,6 +61,8 @@ release_1_6 top     sign-off (FAIL)          +11.0    0        -4.0      0 edges
 top_eco_17          ECO route, stopped       +11.3    n/a      +20.0     n/a        n/a   release_1_6 DB; 224 clock wires lost
 top_eco_17b         Vt stage, not signed off +13.7    0        +0.4      n/a        0     clock wires kept through the ECO
 top_hold_17         final, not signed off    +13.7    0        +5.5      n/a        0     hold ECO stage: 4 buffers, 8 nets
+release_1_7 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_7 top     ECO route, not converged +14.2    n/a      +20.0     0 edges    1174  estimates of the ECO's repair
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -117,6 +119,10 @@ The records:
   driver's net, not the clock wires), and the ECO route that keeps routed
   wires as special nets in rounds of their own sessions (``top_eco_16``,
   ``top_eco_16m`` and the first attempts of release 1.6).
+* ``release_1_7.rst``: release 1.7, not finished: the SRAM branch's new
+  aim passes the clock report before the ECO at both corners, and the
+  ECO's route did not converge after its first round (one short against
+  a held clock leaf wire); no sign-off run of the top.
 * ``top_eco_17.rst``: release 1.6's hold, slew and clock-wire misses read
   at their cause, and the trials on its routed database that shaped
   release 1.7's ECO stages: the wider hold margin and the far-load split

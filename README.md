@@ -10,11 +10,12 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. The last build of both levels is release 1.6
-(`runs/release_1_6.rst`): the tile and the top up to the detailed route from
-a clean checkout of 0a873b8, and the top's ECO stages and everything after
-them from c4470f0 in the same folder, after the ECO's route had been
-reworked during the run (the record lists each step). Its open items:
+The design is **not signed off**. The last complete build of both levels
+is release 1.6 (`runs/release_1_6.rst`): the tile and the top up to the
+detailed route from a clean checkout of 0a873b8, and the top's ECO stages
+and everything after them from c4470f0 in the same folder, after the ECO's
+route had been reworked during the run (the record lists each step). Its
+open items:
 
 - `vbs_tile` is OPEN on its control-logic mutant score alone: 13 of 20
   caught against 70%. The seven survivors change no output under any
@@ -25,17 +26,35 @@ reworked during the run (the record lists each step). Its open items:
   minimum-area and corner-spacing markers, all on clock nets, whose wires
   the ECO's route now keeps: the ECO stage's extraction had rewritten their
   encoding in the same session and their patches were lost (fixed after
-  this release, 3eb1823, not yet built). Slack: hold at FF misses by
-  4.0 ps on three endpoints (`u_result_stage_0.data_q[51]` to the scan
-  input of `g_feeder[0].u_feeder.offer_flags_q[0]`, and
-  `u_ingest.channel_q[5]`). Electrical: one pin, `place9416/A`, at 389 ps
-  against 320 ps.
+  this release, 3eb1823). Slack: hold at FF misses by 4.0 ps on three
+  endpoints (`u_result_stage_0.data_q[51]` to the scan input of
+  `g_feeder[0].u_feeder.offer_flags_q[0]`, and `u_ingest.channel_q[5]`).
+  Electrical: one pin, `place9416/A`, at 389 ps against 320 ps.
 - The own clock report fails at SS: the SRAM clock pins -30.7 ps from the
   tiles' register arrival, against 30 ps (`core_clk` registers -1.1 ps,
-  `cfg_clk` registers +13.8 ps). Before the ECO the same tree read
-  -26.0 ps, and at FF the `core_clk` registers -32.3 ps.
+  `cfg_clk` registers +13.8 ps).
 - Flat timing of both levels fails at FF with the top's own three hold
   endpoints (-4.0 ps); at SS it passes and equals the top's figures.
+
+Release 1.7 (`runs/release_1_7.rst`) was started from a clean clone of
+ac73bbb and did not reach the top's final database: the ECO's route left
+one marker after its first round (a short between a signal net and a held
+clock leaf wire in `u_ingest`), and the later rounds, which route released
+nets among held ones, had not cleared it when the record was written; no
+sign-off run of the top was made. What it and the trials on release 1.6's
+database (`runs/top_eco_17.rst`) show for the flow as it now stands, none
+of it a sign-off figure:
+
+- The SRAM clock branch, aimed 15 ps after the tiles' registers, puts the
+  SRAM pins -5.6 ps (SS) and -1.5 ps (FF) from them before the ECO; the
+  clock report passes at both corners on that database.
+- The ECO stage keeps every clock wire through its global route (224 of
+  586 were lost in the trial without it) and repairs hold to 20 ps; the
+  route of every signal net then leaves about +0.4 ps at FF, and the new
+  hold ECO stage (`5_6_hold`), which routes only its own 8 nets with every
+  other net held, brings it to +5.5 ps (trial `top_hold_17`).
+- Far loads of several-load nets over 250 ps get a buffer of their own; no
+  pin was over the slew limit at SS after the ECO's route in the trial.
 
 What release 1.6 settled: release 1.5's hold miss at
 `u_ingest.channel_q[2]` came from the ECO's hold repair, which timed an
@@ -106,7 +125,7 @@ synthesis.
 | top DRC | clean | **52 corner-spacing and 1,512 V1 enclosure markers on the deck's windows**, on the kept clock wires | `release_1_6`, c4470f0 |
 | top routing and LVS | clean | **routing: 1,976 minimum-area and corner-spacing markers on clock nets**; LVS clean | `release_1_6`, c4470f0 |
 | block power (workload run, TT) | none | 236.0 mW | `release_1_6`, c4470f0 |
-| CI run time | about 20 minutes | 692 s; 1,380 s on 6 cores beside a release run (longest lane, top mutants) | the landing CI of 138ca00; a clean clone of 26e6afd (`CI_CORES=6`) with an empty HOME, 8 of 8 passed |
+| CI run time | about 20 minutes | 735 s (the landing CI of 07a97c3); 1,365 s on 6 cores beside a release run (longest lane, top mutants) | a clean clone of 3c2d082 (`CI_CORES=6`) with an empty HOME, 8 of 8 passed |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
@@ -165,7 +184,8 @@ a list of the files and their commit into `build/handoff`.
 
 The mutant score and the level check stand in `signoff/pending` with their
 figures and causes; the top's routing, hold and slew misses and the clock
-report's miss of release 1.6 are failures, not pending items. Flat timing
+report's miss of release 1.6 are failures, not pending items, and release
+1.7 did not reach sign-off. Flat timing
 now counts the port budgets from the top's own reference registers and is
 no longer pending: where it fails, it shows the top's own misses.
 In short:
@@ -174,7 +194,8 @@ In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction now has a session of its own (3eb1823), not yet built |
-| top hold | at release 1.6 -4.0 ps at FF on three endpoints (a scan input of `g_feeder[0].u_feeder` from `u_result_stage_0`, and `u_ingest.channel_q[5]`): the ECO's repair estimated +10.0 ps and the Vt stage entered at -5.0 ps, with every signal net routed again; release 1.5's -6.6 ps at `u_ingest.channel_q[2]` came from the estimate of an upsized driver's net (`runs/top_eco_16.rst`) |
-| clock report | at release 1.6 the SRAM clock pins -30.7 ps from the tiles' register arrival at SS (30 ps); before the ECO the same tree read -26.0 ps at SS and the `core_clk` registers -32.3 ps at FF: the tree stage aligns at SS alone |
-| top slew | at release 1.6 one pin, `place9416/A`, at 389 ps at SS (320 ps), on a net that the ECO's route routed again; none at release 1.5 |
+| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction has a session of its own since 3eb1823. At release 1.7 the ECO's route left one short after its first round, and its later rounds, which route the released nets among held special wires, did not clear it (2 markers after round 2, 1,407 in round 3; `runs/release_1_7.rst`); why the router stalls there was not found |
+| top hold | at release 1.6 -4.0 ps at FF on three endpoints (a scan input of `g_feeder[0].u_feeder` from `u_result_stage_0`, and `u_ingest.channel_q[5]`): the ECO's repair estimated +10.0 ps and its route of every signal net lost 15 ps. The ECO now repairs to 20 ps and a hold ECO stage follows the Vt stage; in the trial on release 1.6's database FF hold went from +0.4 ps after the ECO's route to +5.5 ps on the final extraction (`top_hold_17`), not yet in a release |
+| clock report | at release 1.6 the SRAM clock pins -30.7 ps from the tiles' register arrival at SS (30 ps). The SRAM branch is now aimed 15 ps later; release 1.7's database before the ECO passes at SS (SRAM pins -5.6 ps, `core_clk` registers -7.3 ps) and at FF (-1.5 and -21.3 ps); its final database was not reached |
+| top slew | at release 1.6 one pin, `place9416/A`, at 389 ps at SS (320 ps), the far load of a net with a hold buffer beside its driver; far loads over 250 ps now get a buffer of their own, and the trial had no pin over the limit after the ECO's route, not yet in a release |
+| scan hops between clock branches | shift paths from the result stages into `g_feeder[0]` and from feeder to feeder cross up to 83 ps of clock skew at FF and carry chains of hold buffers; a chain order within branches or lockup latches would remove them; not done |
