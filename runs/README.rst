@@ -62,7 +62,7 @@ top_eco_17          ECO route, stopped       +11.3    n/a      +20.0     n/a    
 top_eco_17b         Vt stage, not signed off +13.7    0        +0.4      n/a        0     clock wires kept through the ECO
 top_hold_17         final, not signed off    +13.7    0        +5.5      n/a        0     hold ECO stage: 4 buffers, 8 nets
 release_1_7 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
-release_1_7 top     ECO route, not converged +14.2    n/a      +20.0     0 edges    1174  estimates of the ECO's repair
+release_1_7 top     ECO route, not converged +14.2    n/a      +20.0     0 edges    865   estimates of the ECO's repair
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

@@ -38,7 +38,7 @@ time     event
          moved to 863a847 and resumed at round 2, releasing both nets
 16:33    round 2 ends at 2 markers; round 3 releases 320 nets around
          them and reads 2,288 markers after its first iteration, 1,407
-         after its second
+         after its second and 865 after its seventh (16:52)
 ======== =============================================================
 
 The tile and the top up to the ECO stage's repair are those that 863a847
@@ -105,5 +105,11 @@ releases the nets around a marker, every other net held, has stalled: 362
 markers on release 1.6 (2,331 nets released), 653 and 1,407 here (177 and
 320 nets). The hold ECO stage, routing 8 nets the same way, reached no
 marker in ``top_hold_17``. Why the router cannot clear the markers of a few
-hundred released nets among held special wires was not found; the markers
-of round 3's first iterations were not read.
+hundred released nets among held special wires was not found. Round 3's
+report after its fifth iteration holds 923 markers (419 shorts, 305
+end-of-line keep-out, 77 metal spacing, 58 end-of-line spacing, 64 on
+cuts), 598 of them on M2 and M3, all within x 200.9 to 214.8 um and
+y 185.6 to 209.1 um, around round 1's short; the nets named most are
+released ones (``net13193`` in 41, ``u_ingest.data_north_q[181]`` in 25)
+and ``VSS`` (28). The round went on to 865 after its seventh iteration,
+and the release run was stopped there at the end of the session.

@@ -194,7 +194,7 @@ In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction has a session of its own since 3eb1823. At release 1.7 the ECO's route left one short after its first round, and its later rounds, which route the released nets among held special wires, did not clear it (2 markers after round 2, 1,407 in round 3; `runs/release_1_7.rst`); why the router stalls there was not found |
+| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction has a session of its own since 3eb1823. At release 1.7 the ECO's route left one short after its first round, and its later rounds, which route the released nets among held special wires, did not clear it (2 markers after round 2, 865 after round 3's seventh iteration, all in a 14 by 24 um patch around the first short; `runs/release_1_7.rst`); why the router stalls there was not found |
 | top hold | at release 1.6 -4.0 ps at FF on three endpoints (a scan input of `g_feeder[0].u_feeder` from `u_result_stage_0`, and `u_ingest.channel_q[5]`): the ECO's repair estimated +10.0 ps and its route of every signal net lost 15 ps. The ECO now repairs to 20 ps and a hold ECO stage follows the Vt stage; in the trial on release 1.6's database FF hold went from +0.4 ps after the ECO's route to +5.5 ps on the final extraction (`top_hold_17`), not yet in a release |
 | clock report | at release 1.6 the SRAM clock pins -30.7 ps from the tiles' register arrival at SS (30 ps). The SRAM branch is now aimed 15 ps later; release 1.7's database before the ECO passes at SS (SRAM pins -5.6 ps, `core_clk` registers -7.3 ps) and at FF (-1.5 and -21.3 ps); its final database was not reached |
 | top slew | at release 1.6 one pin, `place9416/A`, at 389 ps at SS (320 ps), the far load of a net with a hold buffer beside its driver; far loads over 250 ps now get a buffer of their own, and the trial had no pin over the limit after the ECO's route, not yet in a release |
