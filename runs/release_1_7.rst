@@ -112,4 +112,4 @@ cuts), 598 of them on M2 and M3, all within x 200.9 to 214.8 um and
 y 185.6 to 209.1 um, around round 1's short; the nets named most are
 released ones (``net13193`` in 41, ``u_ingest.data_north_q[181]`` in 25)
 and ``VSS`` (28). The round went on to 865 after its seventh iteration,
-and the release run was stopped there at the end of the session.
+and the release run was stopped there.
