@@ -125,7 +125,7 @@ synthesis.
 | top DRC | clean | **52 corner-spacing and 1,512 V1 enclosure markers on the deck's windows**, on the kept clock wires | `release_1_6`, c4470f0 |
 | top routing and LVS | clean | **routing: 1,976 minimum-area and corner-spacing markers on clock nets**; LVS clean | `release_1_6`, c4470f0 |
 | block power (workload run, TT) | none | 236.0 mW | `release_1_6`, c4470f0 |
-| CI run time | about 20 minutes | 735 s (the landing CI of 07a97c3); 1,365 s on 6 cores beside a release run (longest lane, top mutants) | a clean clone of 3c2d082 (`CI_CORES=6`) with an empty HOME, 8 of 8 passed |
+| CI run time | about 20 minutes | 712 s (11 min 52 s in all; longest lane, top mutants); 1,365 s on 6 cores beside a release run | clean clones of 0283355 (`CI_CORES=14`) and 3c2d082 (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of 07a97c3 took 735 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
