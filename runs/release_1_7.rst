@@ -113,3 +113,13 @@ y 185.6 to 209.1 um, around round 1's short; the nets named most are
 released ones (``net13193`` in 41, ``u_ingest.data_north_q[181]`` in 25)
 and ``VSS`` (28). The round went on to 865 after its seventh iteration,
 and the release run was stopped there.
+
+A trial from round 2's database (``r17``, 12 threads) released only the
+nets that the markers named in rounds 3 and 4 as well: round 3 routed 3
+nets and ended at 5 markers, and round 4 read 42 after its first
+iteration, when the trial was stopped. Every marker of rounds 1 to 3 names
+``u_ingest.data_north_q[175]``, each time against another neighbour (the
+clock leaf net, then ``net13573`` and ``net13707``, then ``net16151``):
+that one net finds no clean path near its pin at about (208.9, 199.8) um
+among the held wires. The cells around that pin, and whether the ECO's
+new cells crowd it, were not read.
