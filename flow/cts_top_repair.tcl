@@ -35,7 +35,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
 # buffers stay off paths with less setup slack than the margin, since the ECO stage found
 # four of them on the s_axil read-address path, which then missed setup by 18 ps
 unset_case_analysis [get_ports scan_en]
+hold_cells_begin
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent 20
+hold_cells_end
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use *_ASAP7_75t_SL
 detailed_placement

@@ -63,9 +63,11 @@ foreach net [$block getNets] {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set margin $::env(HOLD_FIX_MARGIN_PS)
+hold_cells_begin
 if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 1} message]} {
     error "hold: hold repair stopped: $message"
 }
+hold_cells_end
 report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max
 report_worst_slack -min

@@ -371,9 +371,11 @@ input_min_delay [expr {-$::env(INPUT_HOLD_MARGIN_PS)}]
 # on this stage's estimate at FF read -4.0, -2.9 and -0.2 ps after it (a scan shift path
 # into g_feeder[0].u_feeder.offer_flags_q[0] and the stream input into
 # u_ingest.channel_q[5]), a loss of up to 14 ps.
+hold_cells_begin
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
 }
+hold_cells_end
 input_min_delay 0
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

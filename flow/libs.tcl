@@ -44,3 +44,17 @@ proc read_constraints {file} {
         error "$file: [join $::constraint_warnings {; }]"
     }
 }
+
+# Hold repair with delay cells. Where ::hold_cells names cells (the top, in macro_libs.tcl),
+# hold repair inserts those alone; outside hold repair they stay barred and the buffers
+# return.
+proc hold_cells_begin {} {
+    if {![info exists ::hold_cells]} return
+    set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+    unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+}
+proc hold_cells_end {} {
+    if {![info exists ::hold_cells]} return
+    set_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+    unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_L}]
+}

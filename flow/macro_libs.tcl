@@ -46,3 +46,12 @@ proc read_constraints {file} {
     set_timing_derate -early $::tile_early_derate -cell_delay $cells
     puts "tile view: early cell derate [format %.4f $::tile_early_derate]"
 }
+
+# hold repair at the top inserts delay cells (flow/libs.tcl, hold_cells_begin): on release
+# 1.7's database the write data of u_sram_1_1 took ten BUFx2 a bit between the u_ingest
+# registers and the SRAM pins, 7,579 hold buffers in all, and the ECO's hold buffers brought
+# the 10 um bins beside those registers to 88% of their area, where the ECO's detailed route
+# could not clear its last short. HB4xp67 gives about 34 ps at FF against about 12 ps for
+# BUFx2 on a light load, on 1.4 times its width; the tree stage's repair on release 1.7's
+# aligned database inserted 1,713 of them where it had inserted 4,590 BUFx2.
+set ::hold_cells {HB4xp67_ASAP7_75t_L}

@@ -63,7 +63,9 @@ if {[info exists ::env(HOLD_SETUP_MARGIN_PS)]} {
     set hold_args [list -setup_margin $::env(HOLD_SETUP_MARGIN_PS)]
 }
 if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+    hold_cells_begin
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_args -max_buffer_percent 20
+    hold_cells_end
 }
 if {[info exists ::env(SRAM_LIB)]} {
     set_case_analysis 0 [get_ports scan_en]
