@@ -3,11 +3,12 @@
 # (on release 1.5's database and on release 1.6's, a second route in the same session stopped
 # with DRT-0218 on nets released after the first), so each route gets a fresh session.
 #
-# Round 1 routes the nets that the ECO left without wires. Each later round reads the previous
-# round's markers: the nets named in a marker and the signal nets of the cells around it lose
-# their wires; with no marker left, an antenna violation gets a diode and its net is routed
-# again; with neither, the round writes 5_4_eco_done.txt and routes nothing. Every net that
-# keeps its wires is held (flow/route_again.tcl): in round 1 the clock nets alone.
+# Round 1 routes every signal net again, the clock nets held. Each later round reads the
+# previous round's markers: in the rounds of ECO_FULL_ROUNDS (3 and 5 by default) every signal
+# net and each clock net that a marker has named lose their wires, in the others the nets
+# that the markers name alone; with no marker left, an antenna violation gets a diode and its
+# net is routed again; with neither, the round writes 5_4_eco_done.txt and routes nothing.
+# Every net that keeps its wires is held (flow/route_again.tcl).
 source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] route_again.tcl]
 set out $::env(OUT_DIR)
@@ -52,10 +53,44 @@ if {$round > 1} {
         # release 1.7's database round 1 left one short between a signal net and a held clock
         # leaf net; releasing both with the 177 nets within 1.5 um of them, every other net
         # held, gave 1,895 markers and still 653 after eight iterations, and releasing the
-        # signal net alone left 12 markers against the clock wire. Later rounds release the
-        # nets around the markers.
+        # signal net alone left 12 markers against the clock wire. Among held wires a
+        # released net finds little room: later rounds with the nets around the markers
+        # released stalled too (release 1.6: 362 markers after eight iterations; release
+        # 1.7: 865 after seven). So the rounds in ECO_FULL_ROUNDS route every signal net
+        # again, as round 1 does, with the clock nets that any marker so far named, and the
+        # rounds between release the named nets alone.
+        set full_rounds [expr {[info exists ::env(ECO_FULL_ROUNDS)] ? $::env(ECO_FULL_ROUNDS) : {3 5}}]
         set names {}
-        if {$round == 2} {
+        if {$round in $full_rounds} {
+            set clocks [dict create]
+            foreach marker $markers {
+                foreach name [lindex $marker 1] {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+                        dict set clocks $name 1
+                    }
+                }
+            }
+            foreach report [glob -nocomplain $reports/5_4_route_r*.rpt] {
+                if {![regexp {_r(\d+)\.rpt$} $report -> done] || $done >= $round} continue
+                foreach marker [route_markers $report $block] {
+                    foreach name [lindex $marker 1] {
+                        set net [$block findNet $name]
+                        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+                            dict set clocks $name 1
+                        }
+                    }
+                }
+            }
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+                if {[$net getSigType] ne "CLOCK" || [dict exists $clocks [$net getName]]} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend names [$net getName]
+                }
+            }
+            puts "eco: round $round routes every signal net again, with [dict size $clocks] clock nets that markers named ([lrange [dict keys $clocks] 0 9])"
+        } else {
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
                     set net [$block findNet $name]
@@ -73,7 +108,7 @@ if {$round > 1} {
         set handle [open $out/5_4_eco_released.txt a]
         puts $handle [join $names \n]
         close $handle
-        puts "eco: [llength $names] nets around the markers lose their wires"
+        puts "eco: [llength $names] nets lose their wires"
     } elseif {[unrouted_nets $block] == 0} {
         if {[check_antennas]} {
             set names [dict create]
@@ -135,7 +170,7 @@ if {$round > 1} {
 }
 puts "eco: [clear_access_points $block] stored access points removed"
 
-set iterations [expr {$round == 1 ? $::env(ECO_FIRST_ROUTE_ITER) : $::env(DETAILED_ROUTE_END_ITER)}]
+set iterations [expr {$round == 1 || ([info exists full_rounds] && $round in $full_rounds) ? $::env(ECO_FIRST_ROUTE_ITER) : $::env(DETAILED_ROUTE_END_ITER)}]
 set held [hold_routed_nets $block]
 set failed [catch {detailed_route -output_drc $drc_report -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
                        -droute_end_iter $iterations} message]
