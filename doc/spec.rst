@@ -853,13 +853,22 @@ route holds every clock net as a special net whose shapes the detailed
 router treats as fixed, routes every signal net again on its guides (the
 changed ones on new guides from an incremental global route), and gives
 each clock net its own wire back; each route runs in a session of its
-own, and later rounds route again the nets around the markers that a round
-leaves. The stage stops if a clock net that no marker named came out with
+own. Where a round leaves markers, the next routes again the nets that the
+markers name, and rounds 3 and 5 route every signal net again with each
+clock net that a marker has named, since a few hundred nets released
+among held wires did not converge (``runs/release_1_7.rst``). The stage stops if a clock net that no marker named came out with
 other wires (``runs/top_eco_16.rst``). The clock wires are detached from
 their nets while the stage's incremental global route runs, which would
 otherwise rip them up through its overflow (224 of 586 clock nets in
 ``top_eco_17``). The stage repairs hold to 20 ps on its estimate, since its
 route of every signal net loses up to 20 ps of it (``runs/top_eco_17.rst``).
+
+Hold repair at the top, at every stage, inserts the kit's HB4xp67 delay
+cell alone, about 34 ps at FF against 12 to 16 ps for BUFx2 on 1.4 times
+its width: with BUFx2 the write data of ``u_sram_1_1`` took about ten a
+bit, and with the ECO's buffers the bins beside its ``u_ingest`` registers
+reached 88% of their area, where the ECO's route could not clear a short
+(``runs/top_hold_cells_18.rst``).
 
 A hold ECO stage follows the Vt stage: on the routed database's own
 extraction the endpoints under 5 ps of hold get hold buffers, and only
@@ -1266,7 +1275,7 @@ cycle. The other four tiles drive the collector directly.
 The accumulator loop is the tile's critical path and stays one register.
 It must close at SS with scan flops, clock gates, 5% OCV and 28 ps of
 uncertainty. The SRAM inputs need about 50 ps of hold at every corner
-(estimate), which the hold buffers on the write path provide.
+(estimate), which delay cells on the write path provide.
 
 .. list-table:: Measured timing
    :header-rows: 1
