@@ -63,11 +63,13 @@ foreach net [$block getNets] {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set margin $::env(HOLD_FIX_MARGIN_PS)
-hold_cells_begin
+# The buffers, not the delay cells of the earlier stages' hold repair (flow/libs.tcl): this
+# stage inserts a few cells for misses of a few ps, and on release 1.8's database the ECO's
+# repair with the delay cell alone, about 59 ps at SS, stopped at +8.1 ps of its 20 ps margin
+# (u_sram_1_0's write data), where a finer step was needed.
 if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 1} message]} {
     error "hold: hold repair stopped: $message"
 }
-hold_cells_end
 report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max
 report_worst_slack -min
