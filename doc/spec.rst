@@ -863,11 +863,13 @@ otherwise rip them up through its overflow (224 of 586 clock nets in
 ``top_eco_17``). The stage repairs hold to 20 ps on its estimate, since its
 route of every signal net loses up to 20 ps of it (``runs/top_eco_17.rst``).
 
-Hold repair at the top, at every stage, inserts the kit's HB4xp67 delay
-cell alone, about 34 ps at FF against 12 to 16 ps for BUFx2 on 1.4 times
-its width: with BUFx2 the write data of ``u_sram_1_1`` took about ten a
-bit, and with the ECO's buffers the bins beside its ``u_ingest`` registers
-reached 88% of their area, where the ECO's route could not clear a short
+Hold repair at the top inserts the kit's HB4xp67 delay cell alone, about
+34 ps at FF against 12 to 16 ps for BUFx2 on 1.4 times its width, at the
+tree stage, the global route and the ECO: with BUFx2 the write data of
+``u_sram_1_1`` took about ten a bit, and with the ECO's buffers the bins
+beside its ``u_ingest`` registers reached 88% of their area, where the
+ECO's route could not clear a short. The hold ECO stage, which mends
+misses of a few ps, uses the buffers
 (``runs/top_hold_cells_18.rst``).
 
 A hold ECO stage follows the Vt stage: on the routed database's own

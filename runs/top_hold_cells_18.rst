@@ -59,8 +59,10 @@ hold repair now inserts HB4xp67 (low Vt) alone: during each hold repair
 the buffers are barred and the delay cell allowed, and after it the
 delay cell is barred again (``flow/libs.tcl``, ``hold_cells_begin``; the
 cell list is set in ``flow/macro_libs.tcl``, so the tile's flow is
-unchanged). The stages that repair hold are the tree stage, the global
-route, the ECO and the hold ECO.
+unchanged). The tree stage, the global route and the ECO repair hold so;
+the hold ECO stage, which mends misses of a few ps, uses the buffers,
+since the ECO's repair with the delay cell alone stopped at +8.1 ps of its
+20 ps margin on release 1.8's database, where a finer step was needed.
 
 The tree stage's repair (``flow/cts_top_repair.tcl``) on release 1.7's
 aligned database, SS and FF loaded, 8 threads:
@@ -78,6 +80,21 @@ worst setup after (estimate)    +12.4 ps        +12.1 ps
 
 The sign-off configuration reads the kit's low-Vt Liberty, in which the
 delay cell is characterised, at every corner.
+
+A full round after a short against a clock wire (trial ``fr``)
+----------------------------------------------------------------
+
+The ECO's route now routes every signal net again in its rounds 3 and 5,
+with each clock net that a marker has named, as round 1 does with the
+clock nets alone held (``flow/eco_route_round.tcl``). The trial ran such
+a round on release 1.7's round-1 database (``5_4_eco_r1.odb``, one
+marker), as its round 2 (``ECO_FULL_ROUNDS=2``), at 4 threads beside
+the release run: 30,536 nets lost their wires, the leaf net
+``clknet_leaf_3_u_ingest.north_clk`` among them, and the router went
+from 13,565 markers after its first iteration to 70 after the eleventh,
+1 after the fourteenth and 0 after the sixteenth, in 1 h 29 min. On the
+same database the rounds that released the nets around the markers had
+stalled at 653 and 865 markers.
 
 What this does not show
 -----------------------
