@@ -4,7 +4,8 @@
 # with DRT-0218 on nets released after the first), so each route gets a fresh session.
 #
 # Round 1 routes every signal net again, the clock nets held. Each later round reads the
-# previous round's markers: in the rounds of ECO_FULL_ROUNDS (3 and 5 by default) every signal
+# previous round's markers, or, where its route left none, those of its check with every net
+# regular (flow/eco_route_check.tcl): in the rounds of ECO_FULL_ROUNDS (3 and 5 by default) every signal
 # net and each clock net that a marker has named lose their wires, in the others the nets
 # that the markers name alone; with no marker left, an antenna violation gets a diode and its
 # net is routed again; with neither, the round writes 5_4_eco_done.txt and routes nothing.
@@ -42,12 +43,18 @@ set drc_report $reports/5_4_route_r$round.rpt
 file delete -force $drc_report
 if {$round > 1} {
     set previous $reports/5_4_route_r[expr {$round - 1}].rpt
-    # a round whose route stopped on DRT-1231 left no report and unrouted nets
+    set check $reports/5_4_check_r[expr {$round - 1}].rpt
+    # a round whose route stopped on DRT-1231 left no report and unrouted nets; a route that
+    # left no marker was checked with every net regular (flow/eco_route_check.tcl)
     set markers {}
-    if {[file isfile $previous]} {
+    set from_check 0
+    if {[file isfile $check]} {
+        set markers [route_markers $check $block]
+        set from_check 1
+    } elseif {[file isfile $previous]} {
         set markers [route_markers $previous $block]
     }
-    puts "eco: round $round, [llength $markers] markers after the previous route, [unrouted_nets $block] nets without wires"
+    puts "eco: round $round, [llength $markers] markers after the previous [expr {$from_check ? {route's check} : {route}}], [unrouted_nets $block] nets without wires"
     if {[llength $markers]} {
         # Round 2 releases only the nets that the markers name, clock nets among them: on
         # release 1.7's database round 1 left one short between a signal net and a held clock
@@ -61,7 +68,9 @@ if {$round > 1} {
         # rounds between release the named nets alone.
         set full_rounds [expr {[info exists ::env(ECO_FULL_ROUNDS)] ? $::env(ECO_FULL_ROUNDS) : {3 5}}]
         set names {}
-        if {$round in $full_rounds} {
+        # a check's markers lie between a routed net and a held one, which the router does
+        # not see while the other is held, so the nets that they name are routed again
+        if {$round in $full_rounds && !$from_check} {
             set clocks [dict create]
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
@@ -171,6 +180,14 @@ if {$round > 1} {
 puts "eco: [clear_access_points $block] stored access points removed"
 
 set iterations [expr {$round == 1 || ([info exists full_rounds] && $round in $full_rounds) ? $::env(ECO_FIRST_ROUTE_ITER) : $::env(DETAILED_ROUTE_END_ITER)}]
+# the nets that this round routes, for the check after it (flow/eco_route_check.tcl)
+set handle [open $out/5_4_eco_routed_r$round.txt w]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts $handle [$net getName]
+    }
+}
+close $handle
 set held [hold_routed_nets $block]
 set failed [catch {detailed_route -output_drc $drc_report -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
                        -droute_end_iter $iterations} message]

@@ -7,7 +7,7 @@ set reports $out/reports
 file mkdir $reports
 
 # ECO_ROUTE_FIRST_ROUND above 1 continues a stage whose earlier rounds wrote their databases
-set rounds 6
+set rounds 8
 set first [expr {[info exists ::env(ECO_ROUTE_FIRST_ROUND)] ? $::env(ECO_ROUTE_FIRST_ROUND) : 1}]
 if {$first > 1 && ![file isfile $out/5_4_eco_r[expr {$first - 1}].odb]} {
     error "eco: no database of round [expr {$first - 1}] to continue from"
@@ -17,14 +17,38 @@ set last [expr {$first - 1}]
 for {set round $first} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
     puts "eco: route round $round"
+    file delete -force $reports/5_4_check_r$round.rpt
     exec openroad -no_init -exit [file join [file dirname [info script]] eco_route_round.tcl] >@ stdout 2>@ stderr
     if {[file isfile $out/5_4_eco_done.txt]} {
         break
     }
     set last $round
+    # a route that left no marker is checked with every net regular (flow/eco_route_check.tcl),
+    # and the next round reads that check's markers
+    set route_report $reports/5_4_route_r$round.rpt
+    if {[file isfile $route_report]} {
+        set handle [open $route_report]
+        set route_markers [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+        if {$route_markers == 0} {
+            exec openroad -no_init -exit [file join [file dirname [info script]] eco_route_check.tcl] >@ stdout 2>@ stderr
+            if {![file isfile $reports/5_4_check_r$round.rpt]} {
+                error "eco: the check of round $round wrote no report"
+            }
+        }
+    }
 }
+# where the last route left no marker and only its check's markers between routed and held
+# nets remain, the database goes on to sign-off, whose routing check then reports them
 if {![file isfile $out/5_4_eco_done.txt]} {
-    error "eco: markers, unrouted nets or antenna violations remain after $rounds route rounds"
+    set check $reports/5_4_check_r$last.rpt
+    if {![file isfile $check]} {
+        error "eco: markers, unrouted nets or antenna violations remain after $rounds route rounds"
+    }
+    set handle [open $check]
+    set remaining [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "eco: WARNING: $remaining markers of the check of round $last between routed and held nets remain after $rounds route rounds"
 }
 puts "eco: routed in $last rounds"
 read_db $out/5_4_eco_r$last.odb

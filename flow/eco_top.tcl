@@ -247,8 +247,8 @@ foreach net [$block getNets] {
         if {$pin eq $iterm} continue
         lassign [$pin getAvgXY] ok x y
         if {!$ok} {
-            set x [[[$pin getInst] getBBox] xCenter]
-            set y [[[$pin getInst] getBBox] yCenter]
+            set x [expr {([[[$pin getInst] getBBox] xMin] + [[[$pin getInst] getBBox] xMax]) / 2}]
+            set y [expr {([[[$pin getInst] getBBox] yMin] + [[[$pin getInst] getBBox] yMax]) / 2}]
         }
         if {(abs($x - $dx) + abs($y - $dy)) < 50 * $dbu} continue
         set load_slew [pin_slew $pin]
@@ -376,6 +376,60 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_m
     puts "eco: hold repair stopped: $message"
 }
 hold_cells_end
+
+# A delay cell drives little (HB4xp67: 23 fF at most). On release 1.8's database the repair
+# above put two of them at the output inverters of u_ingest's registers, each driving the
+# write-data pins of u_sram_6_0 and u_sram_6_1 some 80 um away; on the final extraction they
+# drove 28.4 fF at 551 ps of slew at SS, where the repair's M6 estimate had seen no miss. So
+# every delay cell, of this stage or an earlier one, whose farthest load lies more than
+# HOLD_CELL_REACH_UM from it gets a BUFx6f beside it that drives its loads.
+set reach [expr {round($::env(HOLD_CELL_REACH_UM) * $dbu)}]
+set reach_buffers 0
+if {[info exists ::hold_cells]} {
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::hold_cells [[$inst getMaster] getName]] < 0} continue
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        foreach pin [$net getITerms] {
+            if {$pin eq $output} continue
+            lassign [$pin getAvgXY] ok x y
+            if {!$ok} {
+                set x [expr {([[[$pin getInst] getBBox] xMin] + [[[$pin getInst] getBBox] xMax]) / 2}]
+                set y [expr {([[[$pin getInst] getBBox] yMin] + [[[$pin getInst] getBBox] yMax]) / 2}]
+            }
+            set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {[llength [$net getBTerms]]} {
+            set far [expr {max($far, $reach + 1)}]
+        }
+        if {$far <= $reach} continue
+        set inserted [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] \
+                          -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+                          -buffer_name eco_reach_$reach_buffers]
+        if {$inserted eq "" || [sta::sta_to_db_inst $inserted] eq "NULL"} {
+            error "eco: the buffer after [$inst getName] was not inserted"
+        }
+        puts [format "eco: %s drives loads up to %.1f um away; BUFx6f beside it" [$inst getName] [expr {$far / double($dbu)}]]
+        incr reach_buffers
+    }
+}
+puts "eco: $reach_buffers delay cells with far loads buffered"
+# The delay cell had been slow on its long net, so the buffer took delay off those paths
+# (on release 1.8's database hold went from +8.1 to -8.6 ps at FF); the buffers mend that
+# in steps finer than the delay cell's.
+if {$reach_buffers > 0} {
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 -max_buffer_percent 20} message]} {
+        puts "eco: hold repair after the delay cells' buffers stopped: $message"
+    }
+}
 input_min_delay 0
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

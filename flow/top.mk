@@ -130,9 +130,10 @@ $(TOP_BUILD)/5_4_eco_in.spef: $(TOP_BUILD)/5_3_fill.odb flow/eco_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=extract openroad -no_init -exit flow/eco_top.tcl,5_4_eco_extract)
 
 $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_4_eco_in.spef flow/eco_top.tcl flow/macro_libs.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=repair ECO_HOLD_MARGIN_PS=20 openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
+	$(call top_run,$(TOP_BACKEND_ENV) ECO_STEP=repair ECO_HOLD_MARGIN_PS=20 HOLD_CELL_REACH_UM=20 openroad -no_init -exit flow/eco_top.tcl,5_4_eco_grt)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl \
+		flow/eco_route_check.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
 # late port registers and setup misses that the route left, closed by super-low Vt swaps
