@@ -856,7 +856,13 @@ each clock net its own wire back; each route runs in a session of its
 own. Where a round leaves markers, the next routes again the nets that the
 markers name, and rounds 3 and 5 route every signal net again with each
 clock net that a marker has named, since a few hundred nets released
-among held wires did not converge (``runs/release_1_7.rst``). The stage stops if a clock net that no marker named came out with
+among held wires did not converge (``runs/release_1_7.rst``). The router
+does not see corner spacing, end-of-line rules or metal spacing at a via
+pad between a net that it routes and a held net's fixed shapes, so each
+round whose route leaves no marker is checked in a session of its own with
+every net regular, and the next round routes again both nets of each
+marker between a routed and a held net (release 1.8's round 1: 106 such
+markers, all between signal and clock nets). The stage stops if a clock net that no marker named came out with
 other wires (``runs/top_eco_16.rst``). The clock wires are detached from
 their nets while the stage's incremental global route runs, which would
 otherwise rip them up through its overflow (224 of 586 clock nets in
@@ -868,9 +874,11 @@ Hold repair at the top inserts the kit's HB4xp67 delay cell alone, about
 tree stage, the global route and the ECO: with BUFx2 the write data of
 ``u_sram_1_1`` took about ten a bit, and with the ECO's buffers the bins
 beside its ``u_ingest`` registers reached 88% of their area, where the
-ECO's route could not clear a short. The hold ECO stage, which mends
-misses of a few ps, uses the buffers
-(``runs/top_hold_cells_18.rst``).
+ECO's route could not clear a short. A delay cell drives at most 23 fF, so
+the ECO gives each one whose farthest load lies over 20 um from it a
+BUFx6f beside it, and repairs hold again with buffers for the delay that
+the slow net had given. The hold ECO stage, which mends misses of a few
+ps, uses the buffers (``runs/top_hold_cells_18.rst``).
 
 A hold ECO stage follows the Vt stage: on the routed database's own
 extraction the endpoints under 5 ps of hold get hold buffers, and only

@@ -96,9 +96,49 @@ from 13,565 markers after its first iteration to 70 after the eleventh,
 same database the rounds that released the nets around the markers had
 stalled at 653 and 865 markers.
 
+Release 1.8's first pass
+------------------------
+
+With the delay cells from the tree stage on, release 1.8's ECO route
+(clock nets held, every signal net routed again) ended its round 1 at 0
+markers after 21 iterations in 38 min, and the stage needed no later round
+(``runs/release_1_8.rst``). The top's sign-off run on that first pass then
+failed two groups, both found and mended as below; the run was stopped and
+the top built again from its ECO stage.
+
+Electrical: 15 pins over 320 ps of slew at SS and 4 over the delay cell's
+23.04 fF, worst ``hold16933/Y`` at 551 ps and 28.38 fF. The ECO's hold
+repair had put ``hold16933`` and ``hold16547`` at the output inverters of
+two ``u_ingest`` registers, each driving the write-data pins of
+``u_sram_6_0`` and ``u_sram_6_1`` about 80 um away; the repair timed those
+new nets on M6's wire and saw no miss. The ECO now gives each delay cell
+whose farthest load lies more than 20 um from it a BUFx6f beside it that
+drives its loads (``HOLD_CELL_REACH_UM``), and repairs hold again with
+buffers, since the slow net had given those paths delay. Trial ``reach``
+on the first pass's routed database: 142 delay cells buffered, FF hold
+from +8.1 to -8.6 ps after them, 33 endpoints then repaired with 41
+buffers, exit setup +12.0 ps and hold +20.0 ps (estimate).
+
+Routing: 106 markers, each between a signal net and a clock net: corner
+spacing on M2 to M4 (84), end-of-line keep-out and spacing on M4 (20) and
+metal spacing on M4 at a clock net's via pad (2). The router had ended at
+0 markers. The router's own check (``drt::check_drc``) on windows around
+four of them, on the ECO's round-1 database, found 22 markers with every
+net regular and 5 with the clock nets held as special wires, as the round
+holds them, none of those 5 between a signal and a clock net: the router
+does not see these rules between a net that it routes and a held net's
+fixed shapes. The same check of the whole round-1 database took 165 s at
+8 threads and found 480 markers: the 106 between a routed and a held net,
+and 374 within one net or between two routed nets, which the sign-off
+check, reading the same wires back from DEF, does not report and which the
+router saw as it routed. The ECO's route now checks each round whose route
+left no marker, in a session of its own (``flow/eco_route_check.tcl``),
+and the next round routes again both nets of each marker between a routed
+and a held net; its check of the round-1 database kept exactly those 106.
+
 What this does not show
 -----------------------
 
-These are estimates of the tree stage. Whether the ECO's route converges
-on the bins with delay cells is shown only by release 1.8
-(``runs/release_1_8.rst``).
+The figures above are estimates and checks of single stages; the second
+pass of release 1.8 shows whether the top then passes routing and
+electrical at sign-off.
