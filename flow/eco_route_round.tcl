@@ -100,8 +100,23 @@ if {$round > 1} {
             }
             puts "eco: round $round routes every signal net again, with [dict size $clocks] clock nets that markers named ([lrange [dict keys $clocks] 0 9])"
         } else {
+            # a check's marker lies between a net that the previous round routed and one that
+            # it held; the routed one alone is routed again, and the held one, a clock net in
+            # round 1, keeps its wire. Releasing both on release 1.8's database (122 markers
+            # after round 1, 165 nets) left round 2 at 139 markers after five iterations,
+            # 111 of them on two root clock nets of u_ingest rerouted among held wires.
+            set routed_before {}
+            if {$from_check} {
+                set routed_before [dict create]
+                set handle [open $out/5_4_eco_routed_r[expr {$round - 1}].txt]
+                foreach name [split [string trim [read $handle]] \n] {
+                    if {$name ne ""} { dict set routed_before $name 1 }
+                }
+                close $handle
+            }
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
+                    if {$from_check && ![dict exists $routed_before $name]} continue
                     set net [$block findNet $name]
                     if {$net eq "NULL" || [$net isSpecial]} continue
                     if {[$net getWire] ne "NULL" && [lsearch -exact $names $name] < 0} {
