@@ -101,10 +101,13 @@ if {$round > 1} {
             puts "eco: round $round routes every signal net again, with [dict size $clocks] clock nets that markers named ([lrange [dict keys $clocks] 0 9])"
         } else {
             # a check's marker lies between a net that the previous round routed and one that
-            # it held; the routed one alone is routed again, and the held one, a clock net in
-            # round 1, keeps its wire. Releasing both on release 1.8's database (122 markers
-            # after round 1, 165 nets) left round 2 at 139 markers after five iterations,
-            # 111 of them on two root clock nets of u_ingest rerouted among held wires.
+            # it held; the routed one is routed again, and so is the held one where it is a
+            # signal net, so that the router sees both; a held clock net keeps its wire.
+            # Releasing the clock nets too on release 1.8's database (122 markers after round
+            # 1, 165 nets) left round 2 at 78 markers after 13 iterations, 111 of 139 after
+            # the fifth on two root clock nets of u_ingest rerouted among held wires; the
+            # routed nets alone (90) came to 0 after five, and their check found 73 markers,
+            # 53 of them against held signal nets.
             set routed_before {}
             if {$from_check} {
                 set routed_before [dict create]
@@ -116,9 +119,9 @@ if {$round > 1} {
             }
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
-                    if {$from_check && ![dict exists $routed_before $name]} continue
                     set net [$block findNet $name]
                     if {$net eq "NULL" || [$net isSpecial]} continue
+                    if {$from_check && ![dict exists $routed_before $name] && [$net getSigType] eq "CLOCK"} continue
                     if {[$net getWire] ne "NULL" && [lsearch -exact $names $name] < 0} {
                         odb::dbWire_destroy [$net getWire]
                         lappend names $name

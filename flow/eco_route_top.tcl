@@ -7,7 +7,7 @@ set reports $out/reports
 file mkdir $reports
 
 # ECO_ROUTE_FIRST_ROUND above 1 continues a stage whose earlier rounds wrote their databases
-set rounds 8
+set rounds 12
 set first [expr {[info exists ::env(ECO_ROUTE_FIRST_ROUND)] ? $::env(ECO_ROUTE_FIRST_ROUND) : 1}]
 if {$first > 1 && ![file isfile $out/5_4_eco_r[expr {$first - 1}].odb]} {
     error "eco: no database of round [expr {$first - 1}] to continue from"
