@@ -55,6 +55,26 @@ if {$round > 1} {
         set markers [route_markers $previous $block]
     }
     puts "eco: round $round, [llength $markers] markers after the previous [expr {$from_check ? {route's check} : {route}}], [unrouted_nets $block] nets without wires"
+    # Checks that do not fall: the router does not see the rules between a net that it routes
+    # and a held one, and on release 1.8's database the checks after rounds 1 to 4 kept 122,
+    # 73, 70 and 74 markers, most of them where the check before had found one. Where the
+    # check before the previous round's kept no fewer markers than the check two rounds
+    # earlier, the stage stops routing; the markers stand in the last check's report and
+    # sign-off's routing check judges them.
+    set earlier $reports/5_4_check_r[expr {$round - 3}].rpt
+    if {$from_check && [llength $markers] > 0 && [file isfile $earlier]} {
+        set earlier_count [llength [route_markers $earlier $block]]
+        if {[llength $markers] >= $earlier_count} {
+            puts "eco: WARNING: the check after round [expr {$round - 1}] kept [llength $markers] markers between routed and held nets, against $earlier_count after round [expr {$round - 3}]; the stage stops routing, and they stand in $check"
+            set handle [open $out/5_4_eco_stalled.txt w]
+            puts $handle [list [expr {$round - 1}] [llength $markers] $earlier_count]
+            close $handle
+            set handle [open $out/5_4_eco_done.txt w]
+            puts $handle [expr {$round - 1}]
+            close $handle
+            exit
+        }
+    }
     if {[llength $markers]} {
         # Round 2 releases only the nets that the markers name, clock nets among them: on
         # release 1.7's database round 1 left one short between a signal net and a held clock

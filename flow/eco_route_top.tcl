@@ -12,7 +12,7 @@ set first [expr {[info exists ::env(ECO_ROUTE_FIRST_ROUND)] ? $::env(ECO_ROUTE_F
 if {$first > 1 && ![file isfile $out/5_4_eco_r[expr {$first - 1}].odb]} {
     error "eco: no database of round [expr {$first - 1}] to continue from"
 }
-file delete -force $out/5_4_eco_done.txt
+file delete -force $out/5_4_eco_done.txt $out/5_4_eco_stalled.txt
 set last [expr {$first - 1}]
 for {set round $first} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
@@ -51,6 +51,12 @@ if {![file isfile $out/5_4_eco_done.txt]} {
     puts "eco: WARNING: $remaining markers of the check of round $last between routed and held nets remain after $rounds route rounds"
 }
 puts "eco: routed in $last rounds"
+if {[file isfile $out/5_4_eco_stalled.txt]} {
+    set handle [open $out/5_4_eco_stalled.txt]
+    lassign [string trim [read $handle]] stalled_round stalled_count
+    close $handle
+    puts "eco: WARNING: $stalled_count markers of the check of round $stalled_round between routed and held nets remain"
+}
 read_db $out/5_4_eco_r$last.odb
 set block [ord::get_db_block]
 if {![design_is_routed]} {
