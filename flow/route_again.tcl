@@ -5,17 +5,28 @@
 # net's guides are dropped. The clock tree and every net that the ECO did not change keep the
 # wires that they were timed with.
 
-# every routed regular net, held; returns the list of {net wire}
+# every routed regular net, held; returns the list of {net wire}.
+# With ECO_HOLD_AS=obstruction each held shape becomes an obstruction of the block instead of
+# a special wire of its net: the router's check sees corner spacing and end-of-line rules
+# against obstructions and not against special wires (on release 1.8's database, windows
+# around sign-off's markers between signal and clock nets showed them with the clock wires as
+# obstructions and not as special wires), so it routes the released nets clear of the held
+# ones. The obstructions go again in release_held_nets.
+set ::held_obstructions {}
 proc hold_routed_nets {block} {
     set held {}
     set shapes 0
+    set as_obstructions [expr {[info exists ::env(ECO_HOLD_AS)] && $::env(ECO_HOLD_AS) eq "obstruction"}]
+    set ::held_obstructions {}
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
+        if {!$as_obstructions} {
+            set swire [odb::dbSWire_create $net ROUTED]
+        }
         set itr [odb::dbWirePathItr]
         $itr begin $wire
         while {[$itr getNextPath $path]} {
@@ -30,7 +41,22 @@ proc hold_routed_nets {block} {
                     if {$via eq "NULL"} {
                         error "eco: a via of [$net getName] has no definition"
                     }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                    if {$as_obstructions} {
+                        foreach box [$via getBoxes] {
+                            set layer [$box getTechLayer]
+                            if {$layer eq "NULL"} {
+                                error "eco: a via box of [$net getName] has no layer"
+                            }
+                            lappend ::held_obstructions [odb::dbObstruction_create $block $layer \
+                                [expr {[$box xMin] + [$point getX]}] [expr {[$box yMin] + [$point getY]}] \
+                                [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}]]
+                        }
+                    } else {
+                        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                    }
+                } elseif {$as_obstructions} {
+                    lappend ::held_obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 } else {
                     odb::dbSBox_create $swire [$shape getTechLayer] \
                         [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
@@ -95,6 +121,10 @@ proc new_guides {block} {
 
 # the held nets get their own wires back
 proc release_held_nets {held} {
+    foreach obstruction $::held_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set ::held_obstructions {}
     foreach item $held {
         lassign $item net wire
         foreach swire [$net getSWires] {
