@@ -96,7 +96,7 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 # the ECO's detailed route on release 1.2 ended with 9 markers at its tenth iteration and
 # with none at its fifteenth, so both detailed routes get up to thirty
 # the ECO's routes hold the nets that they keep as obstructions, which the router's rules see
-# (trial obs on release 1.8's round-4 database: 25 markers between routed and held nets after
+# (trial top_obs_18 on release 1.8's round-4 database: 25 markers between routed and held nets after
 # a round, against 86 with them held as special wires)
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
 	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=40 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=1 \

@@ -58,6 +58,12 @@ top_eco_16          ECO route, stopped       n/a      n/a      +10.0     n/a    
 top_eco_16m         ECO route, stopped       +25.6    n/a      +10.0     n/a        280   M6 estimate; round 2 at 280 markers
 release_1_6 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_6 top     sign-off (FAIL)          +11.0    0        -4.0      0 edges    1976  clock wires kept, their patches lost
+top_hb_18           tree stage               +12.1    0        +7.8      n/a        n/a   delay cells for hold, release_1_7 tree
+top_fr_18           ECO route, 0 markers     n/a      n/a      n/a       n/a        0     full round on release_1_7 round 1
+release_1_8 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+top_reach_18        ECO repair, not routed   +12.0    n/a      +20.0     n/a        n/a   delay cells with far loads buffered
+release_1_8 top     sign-off (FAIL)          +21.5    0        +8.3      0 edges    86    149,857 um2 core, 55.1%
+top_obs_18          ECO route round          n/a      n/a      n/a       n/a        25    held nets as obstructions, check
 top_eco_17          ECO route, stopped       +11.3    n/a      +20.0     n/a        n/a   release_1_6 DB; 224 clock wires lost
 top_eco_17b         Vt stage, not signed off +13.7    0        +0.4      n/a        0     clock wires kept through the ECO
 top_hold_17         final, not signed off    +13.7    0        +5.5      n/a        0     hold ECO stage: 4 buffers, 8 nets
@@ -129,6 +135,17 @@ The records:
   (``top_eco_17``), the clock wires kept through the ECO's global route
   (``top_eco_17b``) and the hold ECO stage that routes only its own nets
   (``top_hold_17``).
+* ``top_hold_cells_18.rst``: why release 1.7's ECO route kept its last
+  short (bins beside ``u_ingest`` filled to 88% by BUFx2 hold chains on
+  the SRAM write data), delay cells for hold (``top_hb_18``), a full ECO
+  route round after a short against a clock wire (``top_fr_18``), and the
+  two failures of release 1.8's first pass: delay cells on far loads
+  (``top_reach_18``) and markers between routed and held nets that the
+  router does not see.
+* ``release_1_8.rst``: release 1.8: the top passes slack, electrical and
+  clocks and fails routing and DRC on 86 and 69 markers between nets that
+  the ECO's route routed and nets that it held; the ECO route's check
+  rounds and the trial with held nets as obstructions (``top_obs_18``).
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
@@ -143,7 +160,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``release_1_6`` with the cells coloured by unit, the
+``release_1_8`` with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.

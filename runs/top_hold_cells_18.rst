@@ -69,7 +69,7 @@ aligned database, SS and FF loaded, 8 threads:
 
 =============================== =============== ===============
                                 BUFx2           HB4xp67
-                                (release 1.7)   (trial ``hb``)
+                                (release 1.7)   (trial ``top_hb_18``)
 =============================== =============== ===============
 hold endpoints under the margin 2,625           2,625
 hold cells inserted             4,590           1,713
@@ -81,7 +81,7 @@ worst setup after (estimate)    +12.4 ps        +12.1 ps
 The sign-off configuration reads the kit's low-Vt Liberty, in which the
 delay cell is characterised, at every corner.
 
-A full round after a short against a clock wire (trial ``fr``)
+A full round after a short against a clock wire (trial ``top_fr_18``)
 ----------------------------------------------------------------
 
 The ECO's route now routes every signal net again in its rounds 3 and 5,
@@ -114,7 +114,7 @@ two ``u_ingest`` registers, each driving the write-data pins of
 new nets on M6's wire and saw no miss. The ECO now gives each delay cell
 whose farthest load lies more than 20 um from it a BUFx6f beside it that
 drives its loads (``HOLD_CELL_REACH_UM``), and repairs hold again with
-buffers, since the slow net had given those paths delay. Trial ``reach``
+buffers, since the slow net had given those paths delay. Trial ``top_reach_18``
 on the first pass's routed database: 142 delay cells buffered, FF hold
 from +8.1 to -8.6 ps after them, 33 endpoints then repaired with 41
 buffers, exit setup +12.0 ps and hold +20.0 ps (estimate).
@@ -136,9 +136,17 @@ left no marker, in a session of its own (``flow/eco_route_check.tcl``),
 and the next round routes again both nets of each marker between a routed
 and a held net; its check of the round-1 database kept exactly those 106.
 
-What this does not show
------------------------
+Release 1.8's second pass
+-------------------------
 
-The figures above are estimates and checks of single stages; the second
-pass of release 1.8 shows whether the top then passes routing and
-electrical at sign-off.
+Built again from the ECO stage with both fixes, the top passed
+``electrical`` at sign-off (no pin over either limit) and failed
+``routing`` on 86 markers: the ECO route's checks after rounds 1 to 5
+kept 122, 73, 70, 74 and 86 markers between routed and held nets, most of
+them where the check before had found one, and the stage stopped routing
+when they no longer fell (``runs/release_1_8.rst``). Rerouting the
+markers' nets among held special wires does not converge, because the
+router does not see these rules against the held shapes in the next round
+either. A trial from round 4's database with the held nets as obstructions
+of the block (``top_obs_18``) left 25 such markers after one round; the
+flow now holds them so, and no release has built it yet.

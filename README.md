@@ -11,50 +11,51 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
 The design is **not signed off**. The last complete build of both levels
-is release 1.6 (`runs/release_1_6.rst`): the tile and the top up to the
-detailed route from a clean checkout of 0a873b8, and the top's ECO stages
-and everything after them from c4470f0 in the same folder, after the ECO's
-route had been reworked during the run (the record lists each step). Its
-open items:
+is release 1.8 (`runs/release_1_8.rst`): a clean clone of aa0a17a that
+moved to later commits during the run, each changing only stages not yet
+run; after its first sign-off run the top was built again from its ECO
+stage (the record lists each step). Its open items:
 
 - `vbs_tile` is OPEN on its control-logic mutant score alone: 13 of 20
   caught against 70%. The seven survivors change no output under any
   input that the feeder and result protocols allow (`tb/README.rst`,
   Limits), so the tile's run and, through the level check, the top's stay
   open.
-- `vbs_top` FAILs on `routing`, `slack` and `electrical`. Routing: 1,976
-  minimum-area and corner-spacing markers, all on clock nets, whose wires
-  the ECO's route now keeps: the ECO stage's extraction had rewritten their
-  encoding in the same session and their patches were lost (fixed after
-  this release, 3eb1823). Slack: hold at FF misses by 4.0 ps on three
-  endpoints (`u_result_stage_0.data_q[51]` to the scan input of
-  `g_feeder[0].u_feeder.offer_flags_q[0]`, and `u_ingest.channel_q[5]`).
-  Electrical: one pin, `place9416/A`, at 389 ps against 320 ps.
-- The own clock report fails at SS: the SRAM clock pins -30.7 ps from the
-  tiles' register arrival, against 30 ps (`core_clk` registers -1.1 ps,
-  `cfg_clk` registers +13.8 ps).
-- Flat timing of both levels fails at FF with the top's own three hold
-  endpoints (-4.0 ps); at SS it passes and equals the top's figures.
+- `vbs_top` FAILs on `routing` (86 markers) and `drc` (69 corner-to-corner
+  markers on 320 of 1,598 windows), both of one cause: the ECO's route
+  holds the nets that it keeps as special wires, against which the router
+  does not see corner spacing and end-of-line rules, and its check rounds
+  stalled at 70 to 86 such markers (`runs/top_hold_cells_18.rst`). Slack
+  (setup +21.5 ps at SS, hold +8.3 ps at SS and +9.7 ps at FF),
+  electrical, clocks (port skew 37.0 ps), IR, LVS and power pass.
+- The own clock report fails at SS by 0.3 ps: `cfg_clk` registers
+  +30.3 ps from the tiles' register arrival against 30 ps (`core_clk`
+  registers +21.6 ps, SRAM pins -1.5 ps); it passes at FF.
 
-Release 1.7 (`runs/release_1_7.rst`) was started from a clean clone of
-ac73bbb and did not reach the top's final database: the ECO's route left
-one marker after its first round (a short between a signal net and a held
-clock leaf wire in `u_ingest`), and the later rounds, which route released
-nets among held ones, had not cleared it when the record was written; no
-sign-off run of the top was made. What it and the trials on release 1.6's
-database (`runs/top_eco_17.rst`) show for the flow as it now stands, none
-of it a sign-off figure:
+What release 1.8 changed, with the runs that showed it
+(`runs/top_hold_cells_18.rst`):
 
-- The SRAM clock branch, aimed 15 ps after the tiles' registers, puts the
-  SRAM pins -5.6 ps (SS) and -1.5 ps (FF) from them before the ECO; the
-  clock report passes at both corners on that database.
-- The ECO stage keeps every clock wire through its global route (224 of
-  586 were lost in the trial without it) and repairs hold to 20 ps; the
-  route of every signal net then leaves about +0.4 ps at FF, and the new
-  hold ECO stage (`5_6_hold`), which routes only its own 8 nets with every
-  other net held, brings it to +5.5 ps (trial `top_hold_17`).
-- Far loads of several-load nets over 250 ps get a buffer of their own; no
-  pin was over the slew limit at SS after the ECO's route in the trial.
+- Hold repair at the top inserts the HB4xp67 delay cell: 1,713 at the
+  tree stage where release 1.7 had 4,590 BUFx2, whose chains on the SRAM
+  write data had filled the bins beside `u_ingest`'s registers to 88%,
+  where the ECO's route could not clear a short. The ECO's route then
+  ended its first round at 0 markers.
+- Delay cells whose loads lie over 20 um away get a buffer beside them
+  (release 1.8's first pass: two drove 28.4 fF at 551 ps); no pin is over
+  the slew or capacitance limits at sign-off.
+- The ECO's route checks each clean round with every net regular and
+  routes the markers' nets again; since the checks stalled, the flow now
+  holds the kept nets as obstructions, which a trial on release 1.8's
+  database showed the router to respect (25 markers after a round against
+  86); no release has built that yet.
+
+Release 1.7 (`runs/release_1_7.rst`) did not reach the top's final
+database: its ECO route stalled around one short in `u_ingest`.
+
+Release 1.6 (`runs/release_1_6.rst`) FAILed at the top on routing and DRC
+(1,976 and 1,564 markers on the kept clock wires), hold at FF (-4.0 ps)
+and one pin slew, and its own clock report failed at SS on the SRAM pins
+(-30.7 ps).
 
 What release 1.6 settled: release 1.5's hold miss at
 `u_ingest.channel_q[2]` came from the ECO's hold repair, which timed an
@@ -110,22 +111,22 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_5`, bff0c3f |
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
-| SLVT share | at most 35% | 0.1% in the tile, 0.2% of the top's own cells, 0.1% in the block | `check-final` in `release_1_5`, bff0c3f |
-| top setup and hold, routed | at least 0 | +11.0 ps (SS setup, `s_axis_tvalid` to the south clock gate of `u_ingest`), +17.4 ps (SS hold), +11.2 ps (TT hold), **-4.0 ps (FF hold, `u_result_stage_0.data_q[51]` to a scan input of `g_feeder[0]`, 3 endpoints)** | `release_1_6`, c4470f0 |
-| top port skew | at most 47.15 ps | 37.6 ps (SS) | `release_1_6`, c4470f0 |
-| top clock slew | at most 60 ps | 40.9 ps | `release_1_5`, bff0c3f |
-| top slew | at most 320 ps | **one pin over: `place9416/A`, 389 ps at SS** | `release_1_6`, c4470f0 |
+| SLVT share | at most 35% | 0.1% in the tile, 0.3% of the top's own cells, 0.1% in the block | `check-final` in `release_1_8`, b5f16f7 |
+| top setup and hold, routed | at least 0 | +21.5 ps (SS setup, `u_ingest.data_south_q[125]` to the write data of `u_sram_4_0`), +8.3 ps (SS hold), +11.4 ps (TT hold), +9.7 ps (FF hold, `s_axis_tdata[34]` to `u_ingest.low_q[34]`) | `release_1_8`, b5f16f7 |
+| top port skew | at most 47.15 ps | 37.0 ps (SS) | `release_1_8`, b5f16f7 |
+| top clock slew | at most 60 ps | 37.2 ps | `release_1_8`, b5f16f7 |
+| top slew | at most 320 ps | no pin over at any corner | `release_1_8`, b5f16f7 |
 | top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um) | `check-final-top` in `release_1_5`, bff0c3f |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_5`, bff0c3f |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **SRAM clock pins -30.7 ps** at SS; `core_clk` registers -1.1 ps, spread 85.7 ps; `cfg_clk` registers +13.8 ps; FF not reached | `clock-report` in `release_1_6`, c4470f0 |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_6`, c4470f0 |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.1% | `check-final-top` in `release_1_8`, b5f16f7 |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **`cfg_clk` registers +30.3 ps** at SS; `core_clk` registers +21.6 ps, spread 69.9 ps; SRAM clock pins -1.5 ps; at FF +14.1, -1.1 and -0.8 ps | `clock-report` in `release_1_8`, b5f16f7 |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_8`, b5f16f7 |
 | flat timing of both routed levels | at least 0 | +11.0 ps setup (SS), +17.4 ps hold (SS), **-4.0 ps hold (FF, the top's own three endpoints)**, port budgets from the top's own reference registers | `flat-timing` in `release_1_6`, c4470f0 |
-| top static IR drop | at most 2% | 1.54% at worst | `release_1_6`, c4470f0 |
-| top DRC | clean | **52 corner-spacing and 1,512 V1 enclosure markers on the deck's windows**, on the kept clock wires | `release_1_6`, c4470f0 |
-| top routing and LVS | clean | **routing: 1,976 minimum-area and corner-spacing markers on clock nets**; LVS clean | `release_1_6`, c4470f0 |
-| block power (workload run, TT) | none | 236.0 mW | `release_1_6`, c4470f0 |
-| CI run time | about 20 minutes | 712 s (11 min 52 s in all; longest lane, top mutants); 1,365 s on 6 cores beside a release run | clean clones of 0283355 (`CI_CORES=14`) and 3c2d082 (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of 07a97c3 took 735 s |
+| top static IR drop | at most 2% | 1.54% at worst | `release_1_8`, b5f16f7 |
+| top DRC | clean | **69 corner-to-corner markers (21 M2.S.6, 48 M3.S.6) on 320 of the 1,598 windows**, between nets that the ECO's route routed and nets that it held | `release_1_8`, b5f16f7 |
+| top routing and LVS | clean | **routing: 86 corner-spacing and end-of-line markers between nets that the ECO's route routed and nets that it held**; LVS clean | `release_1_8`, b5f16f7 |
+| block power (workload run, TT) | none | 235.9 mW | `release_1_8`, b5f16f7 |
+| CI run time | about 20 minutes | 712 s (11 min 52 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 0283355 (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
@@ -183,19 +184,16 @@ a list of the files and their commit into `build/handoff`.
 ## Open items
 
 The mutant score and the level check stand in `signoff/pending` with their
-figures and causes; the top's routing, hold and slew misses and the clock
-report's miss of release 1.6 are failures, not pending items, and release
-1.7 did not reach sign-off. Flat timing
-now counts the port budgets from the top's own reference registers and is
-no longer pending: where it fails, it shows the top's own misses.
-In short:
+figures and causes; the top's routing and DRC markers and the clock
+report's miss of release 1.8 are failures, not pending items. Flat timing
+counts the port budgets from the top's own reference registers: where it
+fails, it shows the top's own misses. In short:
 
 | item | state |
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing | at release 1.6, 1,976 minimum-area and corner-spacing markers on clock nets that the ECO's route kept: the ECO stage's extraction, in the same session as its repair, had rewritten their wires and dropped the patches; the extraction has a session of its own since 3eb1823. At release 1.7 the ECO's route left one short after its first round, and its later rounds, which route the released nets among held special wires, did not clear it (2 markers after round 2, 865 after round 3's seventh iteration, all in a 14 by 24 um patch around the first short; `runs/release_1_7.rst`); why the router stalls there was not found |
-| top hold | at release 1.6 -4.0 ps at FF on three endpoints (a scan input of `g_feeder[0].u_feeder` from `u_result_stage_0`, and `u_ingest.channel_q[5]`): the ECO's repair estimated +10.0 ps and its route of every signal net lost 15 ps. The ECO now repairs to 20 ps and a hold ECO stage follows the Vt stage; in the trial on release 1.6's database FF hold went from +0.4 ps after the ECO's route to +5.5 ps on the final extraction (`top_hold_17`), not yet in a release |
-| clock report | at release 1.6 the SRAM clock pins -30.7 ps from the tiles' register arrival at SS (30 ps). The SRAM branch is now aimed 15 ps later; release 1.7's database before the ECO passes at SS (SRAM pins -5.6 ps, `core_clk` registers -7.3 ps) and at FF (-1.5 and -21.3 ps); its final database was not reached |
-| top slew | at release 1.6 one pin, `place9416/A`, at 389 ps at SS (320 ps), the far load of a net with a hold buffer beside its driver; far loads over 250 ps now get a buffer of their own, and the trial had no pin over the limit after the ECO's route, not yet in a release |
+| top routing and DRC | at release 1.8, 86 routing markers (corner spacing on M2 to M4, end-of-line keep-out on M4) and 69 corner-to-corner DRC markers on the windows run, each between a net that the ECO's route routed and one that it held as a special wire: the router does not see those rules against special wires, and the ECO route's checks with every net regular, after which the markers' nets were routed again, stalled at 70 to 86 (`runs/release_1_8.rst`). The flow now holds the kept nets as obstructions, whose rules the router sees (trial `top_obs_18`: 25 markers after one round against 86); no release has built it |
+| clock report | at release 1.8 `cfg_clk` registers +30.3 ps from the tiles' register arrival at SS (30 ps), `core_clk` registers +21.6 ps; the tree stage's estimate had put them +3.6 and +18.1 ps from it. It passes at FF. No correction of a whole group after the route exists yet |
+| hold ECO stage | routes its own nets with every other net held and has no check of its own with every net regular after its route; at release 1.8 it changed nothing |
 | scan hops between clock branches | shift paths from the result stages into `g_feeder[0]` and from feeder to feeder cross up to 83 ps of clock skew at FF and carry chains of hold buffers; a chain order within branches or lockup latches would remove them; not done |
