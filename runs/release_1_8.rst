@@ -208,4 +208,13 @@ check-final          PASS at both levels (utilization 61.8% and 55.1%,
                      own cells, port registers)
 flat accumulators    PASS: 40 loops, +43.1 ps setup and +83.9 ps hold at
                      SS, +38.8 ps hold at FF
+flat timing          after the top's sign-off, with its reference registers:
+                     PASS at SS (setup +21.5 ps, hold +8.3 ps, the top's
+                     own figures) and at FF (hold +5.0 ps)
 ==================== ========================================================
+
+``make handoff RUN_NAME=release_1_8`` then wrote the hand-off views
+(103 s). The top's ``--release`` run was stopped by hand a minute after its
+start: the ``--record`` run had failed ``routing`` and ``drc``, which the
+release bars fail too, and the machine went to a CI run of the landing
+commit.

@@ -121,7 +121,7 @@ synthesis.
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.1% | `check-final-top` in `release_1_8`, b5f16f7 |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **`cfg_clk` registers +30.3 ps** at SS; `core_clk` registers +21.6 ps, spread 69.9 ps; SRAM clock pins -1.5 ps; at FF +14.1, -1.1 and -0.8 ps | `clock-report` in `release_1_8`, b5f16f7 |
 | accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_8`, b5f16f7 |
-| flat timing of both routed levels | at least 0 | +11.0 ps setup (SS), +17.4 ps hold (SS), **-4.0 ps hold (FF, the top's own three endpoints)**, port budgets from the top's own reference registers | `flat-timing` in `release_1_6`, c4470f0 |
+| flat timing of both routed levels | at least 0 | +21.5 ps setup (SS), +8.3 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_8`, b5f16f7 |
 | top static IR drop | at most 2% | 1.54% at worst | `release_1_8`, b5f16f7 |
 | top DRC | clean | **69 corner-to-corner markers (21 M2.S.6, 48 M3.S.6) on 320 of the 1,598 windows**, between nets that the ECO's route routed and nets that it held | `release_1_8`, b5f16f7 |
 | top routing and LVS | clean | **routing: 86 corner-spacing and end-of-line markers between nets that the ECO's route routed and nets that it held**; LVS clean | `release_1_8`, b5f16f7 |
