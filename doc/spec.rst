@@ -1306,17 +1306,17 @@ uncertainty. The SRAM inputs need about 50 ps of hold at every corner
      - +43.0 ps
      - ``tile_place_106``
    * - top setup, SS (estimate)
-     - +11.0 ps
-     - ``release_1_6``
+     - +21.5 ps
+     - ``release_1_8``
    * - top hold, SS, TT and FF (estimate)
-     - +17.4, +11.2 and -4.0 ps (a scan input of ``g_feeder[0].u_feeder`` and ``u_ingest.channel_q[5]``)
-     - ``release_1_6``
+     - +8.3, +11.4 and +9.7 ps
+     - ``release_1_8``
    * - flat setup and hold, SS (estimate)
-     - +11.0 ps and +17.4 ps
-     - ``release_1_6``
+     - +21.5 ps and +8.3 ps
+     - ``release_1_8``
    * - flat hold, FF (estimate)
-     - -4.0 ps (the top's own three endpoints)
-     - ``release_1_6``
+     - +5.0 ps
+     - ``release_1_8``
    * - accumulator loops in flat timing, every tile
      - +43.1 ps setup at SS, +83.9 ps hold at SS, +38.8 ps hold at FF
      - ``release_1_5``
