@@ -126,7 +126,7 @@ synthesis.
 | top DRC | clean | **69 corner-to-corner markers (21 M2.S.6, 48 M3.S.6) on 320 of the 1,598 windows**, between nets that the ECO's route routed and nets that it held | `release_1_8`, b5f16f7 |
 | top routing and LVS | clean | **routing: 86 corner-spacing and end-of-line markers between nets that the ECO's route routed and nets that it held**; LVS clean | `release_1_8`, b5f16f7 |
 | block power (workload run, TT) | none | 235.9 mW | `release_1_8`, b5f16f7 |
-| CI run time | about 20 minutes | 712 s (11 min 52 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 0283355 (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
+| CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 693800f (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
