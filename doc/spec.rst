@@ -814,7 +814,17 @@ seventh on the routed database:
    buffers on a trunk, a buffer for each column and a leaf buffer at each
    tile clock pin. Where the tree's middle falls on the keep-out, the trunk runs
    2 um south of it.
-3. The later of the two ``core_clk`` groups sets the target. Where the top's
+3. Each clock port whose net reaches a load more than 20 um away gets a
+   ``BUFx12f`` beside the pin that drives every load. Without it
+   ``core_clk``'s port net ran 158 um to the tile and SRAM roots with a
+   278 ps slew there, and the placement estimate put that net 28 ps later
+   than the extracted route of release 1.8, so that every ``core_clk``
+   group moved against the ``cfg_clk`` registers by as much: the clock
+   report read the ``cfg_clk`` registers +30.3 ps from the tiles where
+   this stage had estimated +3.6 ps, while the 21-buffer ``cfg_clk``
+   chain itself matched its estimate within 5.1 ps. On release 1.8's tree
+   database the stage now puts the tiles' registers at 490.4 ps instead
+   of 539.7 ps. The later of the two ``core_clk`` groups then sets the target. Where the top's
    registers arrive after the tiles, a chain of ``BUFx12f`` ahead of the
    tile root delays the tiles; otherwise a chain at the clock port, ahead
    of every load except the tile branch, delays the registers. The target

@@ -68,17 +68,68 @@ proc top_registers {clock} {
     return $pins
 }
 
+# a clock buffer beside each clock port whose net reaches a load further than
+# PORT_BUFFER_REACH_UM from the pin. Left to the port's own driver, core_clk's net ran
+# 158 um from the south edge to the tile and SRAM roots with a 278 ps slew there, and the
+# placement estimate put it 28 ps later than the extracted route (release 1.8), which
+# moved every core_clk group against the cfg_clk registers by as much: the clock report
+# read cfg_clk +30.3 ps from the tiles where this stage had estimated +3.6 ps
+set port_buffer_reach [expr {[info exists ::env(PORT_BUFFER_REACH_UM)] ? $::env(PORT_BUFFER_REACH_UM) : 20.0}]
+proc root_net {clock} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getName] eq "clkbuf_port_$clock"} {
+        return [[[[lindex $iterms 0] getInst] findITerm Y] getNet]
+    }
+    return $port_net
+}
+foreach clock {core_clk cfg_clk} {
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set box [$port getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [$port_net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+    }
+    set reach_um [expr {$reach / double([$block getDbUnitsPerMicron])}]
+    if {$reach_um <= $port_buffer_reach} {
+        puts [format "%s port net reaches %.1f um: no port buffer" $clock $reach_um]
+        continue
+    }
+    set loads [$port_net getITerms]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_port_$clock]
+    $inst setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 4000}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkbuf_port_${clock}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "%s port net reaches %.1f um: %d loads moved behind clkbuf_port_%s" $clock $reach_um [llength $loads] $clock]
+}
+global_connect
+estimate_parasitics -placement
+
 set target [expr {[mean_arrival [get_pins u_tile_*/core_clk]] + $tile_tree}]
 puts [format "tile registers at %.1f ps (pins plus %.1f ps inside)" $target $tile_tree]
 
-# a chain of buffers between the clock port and every load but the tile branch
+# a chain of buffers between the clock's root (the port buffer's output, or the port) and
+# every load but the tile branch; the chain stands beside the port
 proc delay_root {clock round count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set port [$block findBTerm $clock]
-    set port_net [$port getNet]
+    set port_net [root_net $clock]
     set loads {}
     foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         if {![string match clkbuf_tiles_* [[$iterm getInst] getName]]} {
             lappend loads $iterm
         }
@@ -200,7 +251,7 @@ proc trunk_y {middle_y} {
 }
 set trunk [trunk_y $middle_y]
 set sram_root [clock_buffer clkbuf_srams_root [expr {($left_x + $right_x) / 2.0}] $trunk \
-    [[$block findBTerm core_clk] getNet]]
+    [root_net core_clk]]
 set half_nets [list [clock_buffer clkbuf_srams_left $left_x $trunk $sram_root] \
     [clock_buffer clkbuf_srams_right $right_x $trunk $sram_root]]
 foreach column $columns index {0 1 2 3} {
