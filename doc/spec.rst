@@ -872,7 +872,16 @@ pad between a net that it routes and a held net's fixed shapes, so each
 round whose route leaves no marker is checked in a session of its own with
 every net regular, and the next round routes again both nets of each
 marker between a routed and a held net (release 1.8's round 1: 106 such
-markers, all between signal and clock nets). The stage stops if a clock net that no marker named came out with
+markers, all between signal and clock nets). The held nets' shapes are
+obstructions of the block for the route, whose rules the router applies to
+the wires it routes, but not those that a held shape's own line end or
+corner sets, so the next round also routes again a held signal net that a
+check names and, from round 2, a held clock leaf net (one that drives only
+register, clock gate or macro pins, or one load within 20 um), and where
+the router's own marker lies against an obstruction, every held net with a
+shape within 0.1 um of it (trials from release 1.8's round-4 database,
+whose check kept 86 markers between routed and held nets: 25 after a
+round with obstructions, 1 after a second one). The stage stops if a clock net that no marker named came out with
 other wires (``runs/top_eco_16.rst``). The clock wires are detached from
 their nets while the stage's incremental global route runs, which would
 otherwise rip them up through its overflow (224 of 586 clock nets in

@@ -156,8 +156,20 @@ if {[dict size $touched] == 0} {
 }
 
 # guides for the nets without wires from a global route of the whole design, then every
-# routed net held and the detailed route of the rest, in this session's only route
+# routed net held and the detailed route of the rest, in this session's only route.
+# The held nets are special wires here, not obstructions: this stage's route must end with no
+# marker, and against obstructions a marker at a held shape's line end stayed through all 30
+# iterations of a route (trial on release 1.8's round-4 database); the check after the stage
+# judges the rules that the router does not see against special wires.
 new_guides $block
+set handle [open $out/5_6_hold_routed.txt w]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts $handle [$net getName]
+    }
+}
+close $handle
+set ::env(ECO_HOLD_AS) special
 set held [hold_routed_nets $block]
 set drc_report $reports/5_6_hold_route.rpt
 file delete -force $drc_report
@@ -194,3 +206,21 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 write_db $out/5_6_hold.odb
+
+# the route checked in a session of its own with every net regular (flow/eco_route_check.tcl);
+# markers between a net routed here and a held one are reported for sign-off's routing check
+set ::env(CHECK_DB) $out/5_6_hold.odb
+set ::env(CHECK_ROUTED) $out/5_6_hold_routed.txt
+set ::env(CHECK_REPORT) $reports/5_6_hold_check.rpt
+exec openroad -no_init -exit [file join [file dirname [info script]] eco_route_check.tcl] >@ stdout 2>@ stderr
+if {![file isfile $reports/5_6_hold_check.rpt]} {
+    error "hold: the check wrote no report"
+}
+set handle [open $reports/5_6_hold_check.rpt]
+set kept [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$kept} {
+    puts "hold: WARNING: $kept markers between a net routed here and a held one ($reports/5_6_hold_check.rpt)"
+} else {
+    puts "hold: check with every net regular: no marker between a net routed here and a held one"
+}

@@ -16,30 +16,43 @@ source [file join [file dirname [info script]] libs.tcl]
 source [file join [file dirname [info script]] route_again.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
-set round $::env(ECO_ROUND)
-read_db $out/5_4_eco_r$round.odb
+# CHECK_DB, CHECK_ROUTED and CHECK_REPORT name another database, its list of routed nets and
+# the report (the hold ECO stage's check); by default those of ECO route round ECO_ROUND
+if {[info exists ::env(CHECK_DB)]} {
+    set label "of $::env(CHECK_DB)"
+    set db $::env(CHECK_DB)
+    set routed_file $::env(CHECK_ROUTED)
+    set kept_report $::env(CHECK_REPORT)
+} else {
+    set round $::env(ECO_ROUND)
+    set label "of round $round"
+    set db $out/5_4_eco_r$round.odb
+    set routed_file $out/5_4_eco_routed_r$round.txt
+    set kept_report $reports/5_4_check_r$round.rpt
+}
+read_db $db
 set block [ord::get_db_block]
-set all $reports/5_4_check_r${round}_all.rpt
-file delete -force $all $reports/5_4_check_r$round.rpt
+set all [file rootname $kept_report]_all.rpt
+file delete -force $all $kept_report
 drt::check_drc -output_file $all -marker_name eco_check
 set category [$block findMarkerCategory eco_check]
 if {$category eq "NULL"} {
-    error "eco: the check of round $round wrote no marker category"
+    error "eco: the check $label wrote no marker category"
 }
 if {[$category getMarkerCount] > 0 && ![file isfile $all]} {
-    error "eco: the check of round $round counted [$category getMarkerCount] markers and wrote no report"
+    error "eco: the check $label counted [$category getMarkerCount] markers and wrote no report"
 }
 if {![file isfile $all]} {
     close [open $all w]
 }
 set routed [dict create]
-set handle [open $out/5_4_eco_routed_r$round.txt]
+set handle [open $routed_file]
 foreach name [split [string trim [read $handle]] \n] {
     if {$name ne ""} { dict set routed $name 1 }
 }
 close $handle
 if {[dict size $routed] == 0} {
-    error "eco: round $round routed no net to check"
+    error "eco: the check $label has no routed net to check"
 }
 # the report's entries, each with its three lines, kept where one net was routed and another held
 set handle [open $all]
@@ -47,7 +60,7 @@ set lines [split [read $handle] \n]
 close $handle
 set kept 0
 set total 0
-set handle [open $reports/5_4_check_r$round.rpt w]
+set handle [open $kept_report w]
 for {set i 0} {$i < [llength $lines]} {incr i} {
     set line [lindex $lines $i]
     if {![string match "violation type:*" $line]} {
@@ -77,6 +90,6 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
 }
 close $handle
 if {$total != [$category getMarkerCount]} {
-    error "eco: the check of round $round counted [$category getMarkerCount] markers and its report holds $total"
+    error "eco: the check $label counted [$category getMarkerCount] markers and its report holds $total"
 }
-puts "eco: check of round $round with every net regular: $total markers, $kept of them between a routed net and a held one"
+puts "eco: check $label with every net regular: $total markers, $kept of them between a routed net and a held one"

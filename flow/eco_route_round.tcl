@@ -39,6 +39,28 @@ proc unrouted_nets {block} {
     return $count
 }
 
+# a clock net whose loads are all register, clock gate or macro clock pins, none a buffer,
+# or a net of one load within 20 um (a link of a delay chain)
+proc clock_leaf {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    set box [$net getTermBBox]
+    if {$loads == 1 && [$box dx] + [$box dy] < 20 * [[$net getBlock] getDbUnitsPerMicron]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] || [string match HB* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set drc_report $reports/5_4_route_r$round.rpt
 file delete -force $drc_report
 if {$round > 1} {
@@ -137,17 +159,55 @@ if {$round > 1} {
                 }
                 close $handle
             }
+            # From round ECO_CLOCK_RELEASE_FROM on, a held clock leaf net that a check's marker
+            # names is routed again too: held as obstructions, clock wires still left the
+            # router blind to their own line ends and corners (trial obs on release 1.8's
+            # round-4 database: 25 markers after one round, every one between a routed net
+            # and a held one), and a leaf net drives register pins alone, so its new wire
+            # moves no branch above it.
+            set clock_release_from [expr {[info exists ::env(ECO_CLOCK_RELEASE_FROM)] ? $::env(ECO_CLOCK_RELEASE_FROM) : 2}]
+            set released_clocks {}
             foreach marker $markers {
                 foreach name [lindex $marker 1] {
                     set net [$block findNet $name]
                     if {$net eq "NULL" || [$net isSpecial]} continue
-                    if {$from_check && ![dict exists $routed_before $name] && [$net getSigType] eq "CLOCK"} continue
+                    if {$from_check && ![dict exists $routed_before $name] && [$net getSigType] eq "CLOCK"} {
+                        if {$round < $clock_release_from || ![clock_leaf $net]} continue
+                        if {[lsearch -exact $released_clocks $name] < 0} { lappend released_clocks $name }
+                    }
                     if {[$net getWire] ne "NULL" && [lsearch -exact $names $name] < 0} {
                         odb::dbWire_destroy [$net getWire]
                         lappend names $name
                     }
                 }
             }
+        }
+        # a route marker against an obstruction names no held net: the held nets with a shape
+        # at it are routed again too (clock nets where they are leaf nets), since the net that
+        # it names alone, routed again among the same held shapes, kept the marker (trial obs2
+        # on release 1.8's round-5 database: one end-of-line marker of one net against
+        # obstructions through rounds 5 and 6)
+        if {!$from_check} {
+            set boxes {}
+            foreach marker $markers {
+                if {[lindex $marker 4]} { lappend boxes [lindex $marker 2] }
+            }
+            if {[llength $boxes]} {
+                set near {}
+                foreach name [nets_near $block $boxes 0.1] {
+                    set net [$block findNet $name]
+                    if {[$net getSigType] eq "CLOCK" && ![clock_leaf $net]} continue
+                    if {[lsearch -exact $names $name] < 0} {
+                        odb::dbWire_destroy [$net getWire]
+                        lappend names $name
+                        lappend near $name
+                    }
+                }
+                puts "eco: [llength $boxes] markers against obstructions, [llength $near] held nets at them routed again ([lrange $near 0 9])"
+            }
+        }
+        if {[info exists released_clocks]} {
+            puts "eco: [llength $released_clocks] held clock leaf nets that the check named are routed again ([lrange $released_clocks 0 9])"
         }
         if {[llength $names] == 0} {
             set names [release_around_markers $markers $block 1.5]

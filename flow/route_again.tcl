@@ -135,7 +135,8 @@ proc release_held_nets {held} {
     }
 }
 
-# the markers of the router's last report, as {type {nets} {x1 y1 x2 y2} layer}, box in database units
+# the markers of the router's last report, as {type {nets} {x1 y1 x2 y2} layer obstruction}, box in
+# database units, obstruction 1 where the marker names an obstruction (a held net's shape)
 proc route_markers {report block} {
     if {![file isfile $report]} {
         error "eco: no marker report $report"
@@ -145,14 +146,17 @@ proc route_markers {report block} {
     set handle [open $report]
     set type ""
     set nets {}
+    set obstruction 0
     foreach line [split [read $handle] \n] {
         if {[regexp {^violation type: (.*)$} $line -> next]} {
             set type $next
             set nets {}
+            set obstruction 0
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
                 lappend nets $name
             }
+            set obstruction [regexp {obstruction:} $sources]
         } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
             if {$type eq ""} {
                 error "eco: unparsed marker in $report: $line"
@@ -161,7 +165,7 @@ proc route_markers {report block} {
             foreach value [list $x1 $y1 $x2 $y2] {
                 lappend box [expr {round($value * $units)}]
             }
-            lappend markers [list $type $nets $box $layer]
+            lappend markers [list $type $nets $box $layer $obstruction]
             set type ""
         } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|violation|srcs|bbox)} $line]} {
             error "eco: unparsed line in $report: $line"
@@ -209,4 +213,59 @@ proc release_around_markers {markers block grow_um} {
         lappend released $name
     }
     return $released
+}
+
+# the routed nets with a wire shape within grow_um of any of the boxes {x1 y1 x2 y2} (database
+# units); a via counts by its own boxes
+proc nets_near {block boxes grow_um} {
+    set grow [expr {round($grow_um * [$block getDbUnitsPerMicron])}]
+    set grown {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend grown [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    }
+    set names {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set found 0
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        while {!$found && [$itr getNextPath $path]} {
+            while {!$found && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    if {$via eq "NULL"} continue
+                    set rects {}
+                    foreach vbox [$via getBoxes] {
+                        lappend rects [list [expr {[$vbox xMin] + [$point getX]}] [expr {[$vbox yMin] + [$point getY]}] \
+                                           [expr {[$vbox xMax] + [$point getX]}] [expr {[$vbox yMax] + [$point getY]}]]
+                    }
+                } else {
+                    set rects [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                }
+                foreach rect $rects {
+                    lassign $rect a1 b1 a2 b2
+                    foreach box $grown {
+                        lassign $box x1 y1 x2 y2
+                        if {$a2 >= $x1 && $a1 <= $x2 && $b2 >= $y1 && $b1 <= $y2} {
+                            set found 1
+                            break
+                        }
+                    }
+                    if {$found} break
+                }
+            }
+        }
+        if {$found} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
 }

@@ -155,7 +155,8 @@ $(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/po
 $(TOP_BUILD)/5_6_hold_in.spef: $(TOP_BUILD)/5_5_vt.odb flow/eco_hold_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=extract openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold_extract)
 
-$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_6_hold_in.spef flow/eco_hold_top.tcl flow/route_again.tcl flow/macro_libs.tcl
+$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_6_hold_in.spef flow/eco_hold_top.tcl flow/route_again.tcl flow/macro_libs.tcl \
+		flow/eco_route_check.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 \
 		openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold)
 
