@@ -1027,7 +1027,8 @@ synchronizer's first stage is always followed directly by its second.
    * - ``vbs_top``
      - 16 to 18
      - ``core_clk``
-     - the top's own ``core_clk`` flops in three stripes, west to east
+     - the top's own ``core_clk`` flops in three stripes, west to east,
+       each clock gate's flops one after another
    * - ``vbs_top``
      - 19
      - ``cfg_clk``
@@ -1035,7 +1036,18 @@ synchronizer's first stage is always followed directly by its second.
 
 Each chain runs north up the west half of its stripe and back south down
 its east half, so both of its ends lie at the south edge, beside the scan
-pins. The links through the tiles are part of the top's RTL, and the top's
+pins. At the top a chain takes the flops of one clock gate one after
+another, each next flop the nearest one left, and the gate groups in the
+order of their centres, so that a shift path spans two branches of the
+clock tree only where the chain passes from one gate's flops to the
+next: 20 such paths in the four chains, where the chains stitched by
+location alone on release 1.8 had 869 of their 2,758 shift paths between
+two gates' flops, with 993 hold buffers on them, 1.14 a path against 0.42
+between flops on one leaf net. The shift wiring fell from 37.5 mm to
+9.2 mm (distance from driver to scan input, on release 1.9's global
+placement). The tiles' chains cross from one tile to the next at the
+tiles' own clock pins, which the tile H-tree clocks within 23 ps of each
+other. The links through the tiles are part of the top's RTL, and the top's
 own chains are stitched in the layout, where each ``scan_in`` gets a buffer
 beside its pin. Tiles ``2j`` and ``2j + 1`` are neighbours in one row.
 

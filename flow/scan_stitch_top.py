@@ -137,24 +137,79 @@ for flop in flops:
         units[clock].append([flop] + ([follower[flop.getName()]] if flop.getName() in follower else []))
 
 
-# each chain up the west half of its flops and back down the east half, so both ends lie south
+# the clock gate ahead of a flop's clock pin, or "" for a flop on the free tree
+def clock_gate(flop):
+    net = flop.findITerm("CLK").getNet()
+    while not net.getBTerms():
+        inst = driver(net).getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            return inst.getName()
+        net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+    return ""
+
+
+# Each chain takes the flops of one clock gate one after another, so that a shift path spans
+# two branches of the tree only where the chain passes from one gate's flops to the next
+# gate's. Stitched by location alone (release 1.8), 869 of the 2,758 shift paths at the top
+# ran between flops of two gates and carried 993 hold buffers, 1.14 a path, against 0.42 a
+# path between flops on one leaf net and 0.59 between two leaves of one gate.
+# The chain runs up the west half of its gate groups and back down the east half, so both
+# ends lie south.
+def group_centre(group):
+    return (sum(centre(unit[0])[0] for unit in group) / len(group),
+            sum(centre(unit[0])[1] for unit in group) / len(group))
+
+
+def by_gate(members):
+    groups = {}
+    for unit in members:
+        groups.setdefault(clock_gate(unit[0]), []).append(unit)
+    return list(groups.values())
+
+
+# within a group, each next flop is the nearest one left to the last, starting from the flop
+# nearest to where the chain stands; sorted by height alone, the groups' flops, spread over
+# the stripe's width, doubled the shift wiring on release 1.9's placement (37.5 to 71.9 mm)
+def nearest_tour(group, start):
+    left = list(group)
+    tour = []
+    x, y = start
+    while left:
+        index = min(range(len(left)), key=lambda i: abs(centre(left[i][0])[0] - x) + abs(centre(left[i][0])[1] - y))
+        unit = left.pop(index)
+        tour.append(unit)
+        x, y = centre(unit[-1])
+    return tour
+
+
 def stitch(chain, members):
-    middle = sorted(centre(unit[0])[0] for unit in members)[len(members) // 2]
-    west = sorted((unit for unit in members if centre(unit[0])[0] < middle), key=lambda unit: centre(unit[0])[1])
-    east = sorted((unit for unit in members if centre(unit[0])[0] >= middle), key=lambda unit: -centre(unit[0])[1])
+    groups = by_gate(members)
+    middle = sorted(group_centre(group)[0] for group in groups)[len(groups) // 2]
+    west = sorted((group for group in groups if group_centre(group)[0] < middle), key=lambda group: group_centre(group)[1])
+    east = sorted((group for group in groups if group_centre(group)[0] >= middle), key=lambda group: -group_centre(group)[1])
+    pin = block.findBTerm(f"scan_in[{chain}]").getBBox()
+    here = ((pin.xMin() + pin.xMax()) / 2, (pin.yMin() + pin.yMax()) / 2)
+    ordered = []
+    for group in west + east:
+        ordered += nearest_tour(group, here)
+        here = centre(ordered[-1][-1])
     previous = chain_input(chain)
-    order = [flop for unit in west + east for flop in unit]
+    order = [flop for unit in ordered for flop in unit]
     for flop in order:
         shift_in = flop.findITerm("SI")
         shift_in.disconnect()
         shift_in.connect(previous)
         previous = flop.findITerm("QN").getNet()
     chain_output(chain, previous)
-    print(f"scan_stitch_top: chain {chain} on {clock_root(order[0])}: {len(order)} flops")
+    crossings = sum(1 for a, b in zip(order, order[1:]) if clock_gate(a) != clock_gate(b))
+    print(f"scan_stitch_top: chain {chain} on {clock_root(order[0])}: {len(order)} flops, "
+          f"{len(groups)} clock gate groups, {crossings} shift paths between two gates")
 
 
-# chains 16 to 18: the core_clk flops in three stripes of equal count, west to east
-core_units = sorted(units["core_clk"], key=lambda unit: centre(unit[0]))
+# chains 16 to 18: the core_clk flops in three stripes of equal count, west to east, each
+# gate's flops kept together: the gate groups are taken in the order of their centres
+core_units = [unit for group in sorted(by_gate(units["core_clk"]), key=group_centre)
+              for unit in sorted(group, key=lambda unit: centre(unit[0]))]
 for stripe in range(3):
     stitch(16 + stripe, core_units[len(core_units) * stripe // 3: len(core_units) * (stripe + 1) // 3])
 
