@@ -69,6 +69,12 @@ top_eco_17b         Vt stage, not signed off +13.7    0        +0.4      n/a    
 top_hold_17         final, not signed off    +13.7    0        +5.5      n/a        0     hold ECO stage: 4 buffers, 8 nets
 release_1_7 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_7 top     ECO route, not converged +14.2    n/a      +20.0     0 edges    865   estimates of the ECO's repair
+top_align_19        tree stage               n/a      n/a      n/a       n/a        n/a   clock port buffers, release_1_8 tree
+top_obs2_19         ECO route round          n/a      n/a      n/a       n/a        1     clock leaf nets released, top_obs_18 r5
+top_obs3_19         ECO route round          n/a      n/a      n/a       n/a        0     held nets at an obstruction marker
+release_1_9 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_9 top     detailed route, cut      +4.1     n/a      -3.3      n/a        n/a   machine shut down during the route
+top_scan_19         tree stage               +10.4    0        +9.6      n/a        n/a   scan chains by clock gate
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -146,6 +152,13 @@ The records:
   clocks and fails routing and DRC on 86 and 69 markers between nets that
   the ECO's route routed and nets that it held; the ECO route's check
   rounds and the trial with held nets as obstructions (``top_obs_18``).
+* ``top_clock_ports_19.rst``: the clock port buffers that bring
+  ``cfg_clk``'s registers back onto the tiles (``top_align_19``), the ECO
+  route's release of held nets at its last markers (``top_obs2_19``,
+  ``top_obs3_19``) and the top's scan chains ordered by clock gate
+  (``top_scan_19``).
+* ``release_1_9.rst``: release 1.9, cut during the top's detailed route
+  when its machine was shut down; figures up to the global route.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
