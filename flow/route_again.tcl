@@ -5,6 +5,109 @@
 # net's guides are dropped. The clock tree and every net that the ECO did not change keep the
 # wires that they were timed with.
 
+# ECO_KEEPOUT lists layers with the end-of-line keep-out of the technology's
+# LEF58_EOLKEEPOUT rule as {layer eol_width backward side forward}, in um. Held as
+# obstructions, clock wires still left the router blind to the rules that their own line ends
+# set: on release 1.10's round 3 each of the 73 markers of the check between a routed and a
+# held net lay against a clock net, 65 of them on M4 (42 end-of-line keep-out, 15 corner
+# spacing, 11 end-of-line spacing). Each line end of a held clock wire on those layers (an
+# edge narrower than eol_width that no other shape of the net continues) gets an obstruction
+# over its keep-out region, from backward behind the edge to forward beyond it and side
+# beyond the wire's sides; it covers the neighbouring track there, so a routed net neither
+# ends nor passes beside a clock wire's line end. The region is wider than the rule's corner
+# regions and the obstructions are not metal: the route is held further off than the rule
+# asks, never closer.
+set ::keepout_rules [dict create]
+if {[info exists ::env(ECO_KEEPOUT)]} {
+    foreach {layer eol_width backward side forward} $::env(ECO_KEEPOUT) {
+        dict set ::keepout_rules $layer [list $eol_width $backward $side $forward]
+    }
+}
+
+# the keep-out obstructions at the line ends of one held wire; returns their count
+proc keepout_obstructions {block wire} {
+    set units [$block getDbUnitsPerMicron]
+    set tech [[$block getDataBase] getTech]
+    set rects [dict create]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || ![dict exists $::keepout_rules [$layer getName]]} continue
+                    dict lappend rects [$layer getName] [list [expr {[$box xMin] + [$point getX]}] [expr {[$box yMin] + [$point getY]}] \
+                                                             [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}]]
+                }
+            } else {
+                set name [[$shape getTechLayer] getName]
+                if {![dict exists $::keepout_rules $name]} continue
+                dict lappend rects $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set count 0
+    dict for {name boxes} $rects {
+        lassign [dict get $::keepout_rules $name] eol_width backward side forward
+        set eol_width [expr {round($eol_width * $units)}]
+        set backward [expr {round($backward * $units)}]
+        set side [expr {round($side * $units)}]
+        set forward [expr {round($forward * $units)}]
+        set layer [$tech findLayer $name]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            # the line's direction: the longer side, or the layer's direction for a square
+            set along_x [expr {($x2 - $x1) > ($y2 - $y1) || (($x2 - $x1) == ($y2 - $y1) && $horizontal)}]
+            set width [expr {$along_x ? $y2 - $y1 : $x2 - $x1}]
+            if {$width >= $eol_width} continue
+            foreach end {low high} {
+                # a point just beyond the edge's middle: inside another shape of the net, the
+                # edge is no line end
+                if {$along_x} {
+                    set px [expr {$end eq "low" ? $x1 - 1 : $x2 + 1}]
+                    set py [expr {($y1 + $y2) / 2}]
+                } else {
+                    set px [expr {($x1 + $x2) / 2}]
+                    set py [expr {$end eq "low" ? $y1 - 1 : $y2 + 1}]
+                }
+                set continued 0
+                foreach other $boxes {
+                    lassign $other ox1 oy1 ox2 oy2
+                    if {$px >= $ox1 && $px <= $ox2 && $py >= $oy1 && $py <= $oy2} {
+                        set continued 1
+                        break
+                    }
+                }
+                if {$continued} continue
+                if {$along_x} {
+                    if {$end eq "low"} {
+                        set region [list [expr {$x1 - $forward}] [expr {$y1 - $side}] [expr {min($x2, $x1 + $backward)}] [expr {$y2 + $side}]]
+                    } else {
+                        set region [list [expr {max($x1, $x2 - $backward)}] [expr {$y1 - $side}] [expr {$x2 + $forward}] [expr {$y2 + $side}]]
+                    }
+                } else {
+                    if {$end eq "low"} {
+                        set region [list [expr {$x1 - $side}] [expr {$y1 - $forward}] [expr {$x2 + $side}] [expr {min($y2, $y1 + $backward)}]]
+                    } else {
+                        set region [list [expr {$x1 - $side}] [expr {max($y1, $y2 - $backward)}] [expr {$x2 + $side}] [expr {$y2 + $forward}]]
+                    }
+                }
+                lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$region]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # every routed regular net, held; returns the list of {net wire}.
 # With ECO_HOLD_AS=obstruction each held shape becomes an obstruction of the block instead of
 # a special wire of its net: the router's check sees corner spacing and end-of-line rules
@@ -18,6 +121,7 @@ proc hold_routed_nets {block} {
     set shapes 0
     set as_obstructions [expr {[info exists ::env(ECO_HOLD_AS)] && $::env(ECO_HOLD_AS) eq "obstruction"}]
     set ::held_obstructions {}
+    set keepouts 0
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
@@ -64,6 +168,9 @@ proc hold_routed_nets {block} {
                 incr shapes
             }
         }
+        if {$as_obstructions && [$net getSigType] eq "CLOCK" && [dict size $::keepout_rules]} {
+            incr keepouts [keepout_obstructions $block $wire]
+        }
         $wire detach
         # the router reads the guides of special nets too, and stops on those of a held net
         # (DRT-0218, a guide not connected to the design)
@@ -72,6 +179,9 @@ proc hold_routed_nets {block} {
         lappend held [list $net $wire]
     }
     puts "eco: [llength $held] routed nets held with $shapes shapes"
+    if {[dict size $::keepout_rules]} {
+        puts "eco: $keepouts end-of-line keep-out obstructions at held clock wires' line ends ([dict keys $::keepout_rules])"
+    }
     return $held
 }
 
