@@ -75,6 +75,9 @@ top_obs3_19         ECO route round          n/a      n/a      n/a       n/a    
 release_1_9 tile    sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_9 top     detailed route, cut      +4.1     n/a      -3.3      n/a        n/a   machine shut down during the route
 top_scan_19         tree stage               +10.4    0        +9.6      n/a        n/a   scan chains by clock gate
+release_1_10 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
+release_1_10 top    sign-off (FAIL)          +32.1    0        +9.0      0 edges    75    149,857 um2 core, 55.0%
+top_ko_110          ECO route round          n/a      n/a      n/a       n/a        7     keep-out at clock line ends
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -159,6 +162,10 @@ The records:
   (``top_scan_19``).
 * ``release_1_9.rst``: release 1.9, cut during the top's detailed route
   when its machine was shut down; figures up to the global route.
+* ``release_1_10.rst``: release 1.10, both levels built and run through
+  sign-off (tile OPEN on its mutants, top FAIL on routing, LVS and slew), and the
+  ECO route trial with keep-out obstructions at held clock wires' line
+  ends (``top_ko_110``).
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).

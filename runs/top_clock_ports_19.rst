@@ -155,5 +155,9 @@ route's input):
    release 1.9             1,697          694              +10.22    +4.65
    top_scan_19             1,458          117              +10.44    +9.60
 
-The trial's global route was cut with the machine; release 1.10 is the
-first build that routes it.
+The trial's global route was cut with the machine. Release 1.10 built
+the same order from synthesis (``release_1_10.rst``): its tree stage gave
+the trial's figures exactly (1,458 hold buffers, setup +10.44 ps, hold
++9.60 ps), its global route with repair setup +15.93 ps and hold
+-1.95 ps (release 1.9: +4.13 and -3.25 ps), and the scan flush passed on
+its final netlists (20 chains, 56,550 flops).

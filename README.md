@@ -11,26 +11,54 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
 The design is **not signed off**. The last complete build of both levels
-is release 1.8 (`runs/release_1_8.rst`): a clean clone of aa0a17a that
-moved to later commits during the run, each changing only stages not yet
-run; after its first sign-off run the top was built again from its ECO
-stage (the record lists each step). Its open items:
+is release 1.10 (`runs/release_1_10.rst`): one `make -j2 signoff` of a
+clean clone of 0ecf03f with an empty build folder. Its open items:
 
 - `vbs_tile` is OPEN on its control-logic mutant score alone: 13 of 20
   caught against 70%. The seven survivors change no output under any
   input that the feeder and result protocols allow (`tb/README.rst`,
   Limits), so the tile's run and, through the level check, the top's stay
   open.
-- `vbs_top` FAILs on `routing` (86 markers) and `drc` (69 corner-to-corner
-  markers on 320 of 1,598 windows), both of one cause: the ECO's route
-  holds the nets that it keeps as special wires, against which the router
-  does not see corner spacing and end-of-line rules, and its check rounds
-  stalled at 70 to 86 such markers (`runs/top_hold_cells_18.rst`). Slack
-  (setup +21.5 ps at SS, hold +8.3 ps at SS and +9.7 ps at FF),
-  electrical, clocks (port skew 37.0 ps), IR, LVS and power pass.
-- The own clock report fails at SS by 0.3 ps: `cfg_clk` registers
-  +30.3 ps from the tiles' register arrival against 30 ps (`core_clk`
-  registers +21.6 ps, SRAM pins -1.5 ps); it passes at FF.
+- `vbs_top` FAILs on `routing` (75 markers), `lvs` (one short among them)
+  and `electrical` (7 pins over the slew limit at SS, worst
+  `place10037/A` at 408.9 ps). 73 of the routing markers are those of
+  the ECO route's last check, each between a signal net and a held clock
+  net, 65 on M4: the router does not see the end-of-line and corner rules
+  that a held clock wire's own line ends set. The flow now puts an
+  obstruction over the end-of-line keep-out region of each held clock
+  wire's line end on M4 and M5 (a5b0245); on release 1.10's round-3
+  database one round with them left 7 markers between routed and held
+  nets, none against a clock net (trial `top_ko_110`). No release has
+  built it yet. The other 2 markers come from the hold ECO stage, which
+  holds the other nets as special wires. The slew misses are not yet
+  analysed. Slack (setup +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps
+  at FF), clocks, IR, power, bench and coverage pass.
+- The own clock report passes at SS and FF (release 1.8 missed at SS by
+  0.3 ps): `core_clk` registers +14.6 ps, `cfg_clk` registers +8.9 ps
+  and SRAM clock pins +3.6 ps from the tiles' register arrival at SS,
+  after the clock port buffers (d4af232). The scan flush, four-state,
+  utilization, channel, SLVT and port-register checks and the flat
+  accumulator loops at SS pass.
+
+What releases 1.9 and 1.10 changed, with the runs that showed it
+(`runs/top_clock_ports_19.rst`, `runs/release_1_10.rst`):
+
+- A BUFx12f beside each clock port whose net reaches a load over 20 um
+  away: `core_clk`'s port net had run 158 um unbuffered, which moved
+  `cfg_clk` +27 ps against the tiles at sign-off.
+- The top's scan chains take each clock gate's flops one after another:
+  20 shift paths between two gates where location order had 869; the tree
+  stage's hold buffers fell from 1,697 to 1,458.
+- The ECO's route holds the kept nets as obstructions and routes held
+  clock leaf nets that a check names again.
+
+Release 1.9 (`runs/release_1_9.rst`) was cut by the machine's shutdown
+during the top's detailed route.
+
+Release 1.8 (`runs/release_1_8.rst`) FAILed at the top on `routing` (86
+markers) and `drc` (69 corner-to-corner markers), both between nets that
+the ECO's route routed and nets that it held as special wires; its own
+clock report failed at SS by 0.3 ps (`cfg_clk`).
 
 What release 1.8 changed, with the runs that showed it
 (`runs/top_hold_cells_18.rst`):
@@ -111,20 +139,20 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_5`, bff0c3f |
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
-| SLVT share | at most 35% | 0.1% in the tile, 0.3% of the top's own cells, 0.1% in the block | `check-final` in `release_1_8`, b5f16f7 |
-| top setup and hold, routed | at least 0 | +21.5 ps (SS setup, `u_ingest.data_south_q[125]` to the write data of `u_sram_4_0`), +8.3 ps (SS hold), +11.4 ps (TT hold), +9.7 ps (FF hold, `s_axis_tdata[34]` to `u_ingest.low_q[34]`) | `release_1_8`, b5f16f7 |
-| top port skew | at most 47.15 ps | 37.0 ps (SS) | `release_1_8`, b5f16f7 |
-| top clock slew | at most 60 ps | 37.2 ps | `release_1_8`, b5f16f7 |
-| top slew | at most 320 ps | no pin over at any corner | `release_1_8`, b5f16f7 |
-| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um) | `check-final-top` in `release_1_5`, bff0c3f |
+| SLVT share | at most 35% | 0.1% in the tile, 0.1% of the top's own cells (33 of 22,357), 0.1% in the block | `check-final` in `release_1_10`, 0ecf03f |
+| top setup and hold, routed | at least 0 | +32.1 ps (SS setup, `s_axis_tvalid` to `u_ingest.done_flags_q[1]`), +13.7 ps (SS hold), +14.3 ps (TT hold), +9.0 ps (FF hold, `u_ingest.data_south_q[190]` to the write data of `u_sram_6_0`) | `release_1_10`, 0ecf03f |
+| top port skew | at most 47.15 ps | within the limit (`clocks` PASS, 16 of 16); 37.0 ps (SS) at release 1.8 | `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
+| top clock slew | at most 60 ps | within the limit (`clocks` PASS); 37.2 ps at release 1.8 | `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
+| top slew | at most 320 ps | **7 pins over at SS** (worst `place10037/A` 408.9 ps, `hold16638/Y` 382.0 ps), 2 at TT, 1 at FF; not yet analysed | `release_1_10`, 0ecf03f |
+| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_10`, 0ecf03f |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.1% | `check-final-top` in `release_1_8`, b5f16f7 |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | **`cfg_clk` registers +30.3 ps** at SS; `core_clk` registers +21.6 ps, spread 69.9 ps; SRAM clock pins -1.5 ps; at FF +14.1, -1.1 and -0.8 ps | `clock-report` in `release_1_8`, b5f16f7 |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_8`, b5f16f7 |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_10`, 0ecf03f |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +14.6 ps (spread 63.4 ps), `cfg_clk` registers +8.9 ps, SRAM clock pins +3.6 ps; at FF -2.7, -10.1 and +2.5 ps | `clock-report` in `release_1_10`, 0ecf03f |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), no exception; +38.8 ps hold (FF) at release 1.8 | `flat-accumulators` in `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
 | flat timing of both routed levels | at least 0 | +21.5 ps setup (SS), +8.3 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_8`, b5f16f7 |
-| top static IR drop | at most 2% | 1.54% at worst | `release_1_8`, b5f16f7 |
+| top static IR drop | at most 2% | 1.54% (VSS), 1.36% (VDD) | `release_1_10`, 0ecf03f |
 | top DRC | clean | **69 corner-to-corner markers (21 M2.S.6, 48 M3.S.6) on 320 of the 1,598 windows**, between nets that the ECO's route routed and nets that it held | `release_1_8`, b5f16f7 |
-| top routing and LVS | clean | **routing: 86 corner-spacing and end-of-line markers between nets that the ECO's route routed and nets that it held**; LVS clean | `release_1_8`, b5f16f7 |
+| top routing and LVS | clean | **routing: 75 markers**, 73 of the ECO route's last check between signal nets and held clock nets (end-of-line keep-out and spacing, corner spacing; 65 on M4) and 2 of the hold ECO stage's check; **LVS: 1 short** among them (`clknet_2_3__leaf_u_ingest.north_clk` to `u_ingest.data_north_q[220]` on M4) | `release_1_10`, 0ecf03f |
 | block power (workload run, TT) | none | 235.9 mW | `release_1_8`, b5f16f7 |
 | CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 693800f (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
@@ -184,16 +212,17 @@ a list of the files and their commit into `build/handoff`.
 ## Open items
 
 The mutant score and the level check stand in `signoff/pending` with their
-figures and causes; the top's routing and DRC markers and the clock
-report's miss of release 1.8 are failures, not pending items. Flat timing
-counts the port budgets from the top's own reference registers: where it
-fails, it shows the top's own misses. In short:
+figures and causes; the top's routing, LVS and slew misses of release 1.10
+are failures, not pending items. Flat timing counts the port budgets from
+the top's own reference registers: where it fails, it shows the top's own
+misses. In short:
 
 | item | state |
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing and DRC | at release 1.8, 86 routing markers (corner spacing on M2 to M4, end-of-line keep-out on M4) and 69 corner-to-corner DRC markers on the windows run, each between a net that the ECO's route routed and one that it held as a special wire: the router does not see those rules against special wires, and the ECO route's checks with every net regular, after which the markers' nets were routed again, stalled at 70 to 86 (`runs/release_1_8.rst`). The flow now holds the kept nets as obstructions, whose rules the router sees (trial `top_obs_18`: 25 markers after one round against 86); no release has built it |
-| clock report | at release 1.8 `cfg_clk` registers +30.3 ps from the tiles' register arrival at SS (30 ps), `core_clk` registers +21.6 ps; the tree stage's estimate had put them +3.6 and +18.1 ps from it. It passes at FF. No correction of a whole group after the route exists yet |
-| hold ECO stage | routes its own nets with every other net held and has no check of its own with every net regular after its route; at release 1.8 it changed nothing |
-| scan hops between clock branches | shift paths from the result stages into `g_feeder[0]` and from feeder to feeder cross up to 83 ps of clock skew at FF and carry chains of hold buffers; a chain order within branches or lockup latches would remove them; not done |
+| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110`: one round left 7 markers between routed and held nets, none against a clock net, at two places between signal nets, which the next round releases on both sides); no release has built it (`runs/release_1_10.rst`) |
+| top DRC | the deck's result on release 1.10 was not read before these records; release 1.8 had 69 corner-to-corner markers of the same cause |
+| top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Not yet analysed; the ECO's repair estimated those nets before its route's rounds 1 and 3 routed every signal net again on new guides |
+| hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
+| scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
