@@ -133,10 +133,8 @@ electrical                     FAIL: 7 pins over the 320 ps slew limit at
                                ``hold16638/Y`` 382.0 ps, ``place9629/A``
                                380.7 ps, four AND inputs ``_19487_`` to
                                ``_19500_`` at 323.7 to 326.3 ps), 2 at
-                               TT, 1 at FF; not yet analysed: the ECO's
-                               repair estimated those nets before rounds
-                               1 and 3 routed every signal net again on
-                               new guides
+                               TT, 1 at FF; long nets driven by small
+                               buffers and routed low, below
 slack                          PASS (36 of 36): setup +32.1 ps at SS
                                (``s_axis_tvalid`` to
                                ``u_ingest.done_flags_q[1]``); hold
@@ -152,6 +150,30 @@ corners, placement, structure,
 design, size, sdc,
 constrained, exceptions
 ============================== ============================================
+
+The nets of the slew misses, read from the final database (driver,
+wire by layer, bounding box of the pins):
+
+====================== ===================== ==========================================
+pin over the limit     driver                wire
+====================== ===================== ==========================================
+``place10037/A``       BUFx2, 1 load         M2 105.0 um, M3 55.2 um; pins 105.0 um apart
+``hold16638/Y``        HB4xp67, SRAM write   M2 34.8, M3 38.0, M7 9.9 um; pins 34.4 um
+                       data pin              apart
+``place9629/A``        BUFx3, 3 loads        M2 31.2 to M7 19.8 um, 234 um in all; pins
+                                             118.6 um apart
+``_19500_/A1``         BUFx3, 2 loads        M2 107.0, M3 15.7 um; pins 107.5 um apart
+====================== ===================== ==========================================
+
+Three are a tile's width of wire on M2, the layer of the highest
+resistance, behind a BUFx2 or BUFx3. The ECO route's rounds 1 and 3 route
+every signal net again; round 3 on guides of a new global route of the
+whole design, so nets that the ECO's repair did not change, and that it
+timed on their routed wires, can come back on other layers. The delay
+cell ``hold16638`` drives a load 34 um away, over the 20 um at which the
+ECO's repair buffers a delay cell's far loads, and its wire is more than
+twice the distance. Not done: a slew repair after the ECO's route, or
+guides for the unchanged nets taken from their wires before the round.
 
 Own checks
 ----------

@@ -21,7 +21,8 @@ clean clone of 0ecf03f with an empty build folder. Its open items:
   open.
 - `vbs_top` FAILs on `routing` (75 markers), `lvs` (one short among them)
   and `electrical` (7 pins over the slew limit at SS, worst
-  `place10037/A` at 408.9 ps). 73 of the routing markers are those of
+  `place10037/A` at 408.9 ps, 105 um of M2 behind a BUFx2 after the ECO
+  route's third round routed it again). 73 of the routing markers are those of
   the ECO route's last check, each between a signal net and a held clock
   net, 65 on M4: the router does not see the end-of-line and corner rules
   that a held clock wire's own line ends set. The flow now puts an
@@ -30,8 +31,7 @@ clean clone of 0ecf03f with an empty build folder. Its open items:
   database one round with them left 7 markers between routed and held
   nets, none against a clock net (trial `top_ko_110`). No release has
   built it yet. The other 2 markers come from the hold ECO stage, which
-  holds the other nets as special wires. The slew misses are not yet
-  analysed. Slack (setup +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps
+  holds the other nets as special wires. Slack (setup +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps
   at FF), clocks, IR, power, bench and coverage pass.
 - The own clock report passes at SS and FF (release 1.8 missed at SS by
   0.3 ps): `core_clk` registers +14.6 ps, `cfg_clk` registers +8.9 ps
@@ -223,6 +223,6 @@ misses. In short:
 | levels | the top stays open while the tile's run is open |
 | top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110`: one round left 7 markers between routed and held nets, none against a clock net, at two places between signal nets, which the next round releases on both sides); no release has built it (`runs/release_1_10.rst`) |
 | top DRC | the deck's result on release 1.10 was not read before these records; release 1.8 had 69 corner-to-corner markers of the same cause |
-| top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Not yet analysed; the ECO's repair estimated those nets before its route's rounds 1 and 3 routed every signal net again on new guides |
+| top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Three are a tile's width of wire on M2 behind a BUFx2 or BUFx3: the ECO route's round 3 routed every signal net again on guides of a new global route, so nets that the ECO's repair had timed on their routed wires came back on other layers (`runs/release_1_10.rst`). No slew repair after the ECO's route exists yet |
 | hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
