@@ -101,8 +101,8 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 # held clock wires get obstructions over the end-of-line keep-out regions of their line ends on
 # M4 and M5 (the technology's LEF58_EOLKEEPOUT: eol width 0.025, extensions 0.048 backward,
 # 0.02425 to the side, 0.048 forward); trial top_ko_110 on release 1.10's round-3 database:
-# its check kept 7 markers between routed and held nets, none against a clock net, where
-# the round without them had kept 73, each against a clock net
+# round 4's check kept 7 markers between routed and held nets, none against a clock net, where
+# round 3 without them had kept 73, each against a clock net, and round 5's check kept 0
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
 	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=40 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=1 \
 	DETAILED_ROUTE_END_ITER=30 ECO_FIRST_ROUTE_ITER=30 GRT_SLEW_MARGIN=20 HOLD_SETUP_MARGIN_PS=15 INPUT_HOLD_MARGIN_PS=15 \

@@ -77,7 +77,7 @@ release_1_9 top     detailed route, cut      +4.1     n/a      -3.3      n/a    
 top_scan_19         tree stage               +10.4    0        +9.6      n/a        n/a   scan chains by clock gate
 release_1_10 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_10 top    sign-off (FAIL)          +32.1    0        +9.0      0 edges    75    149,857 um2 core, 55.0%
-top_ko_110          ECO route round          n/a      n/a      n/a       n/a        7     keep-out at clock line ends
+top_ko_110          ECO route rounds 4, 5    n/a      n/a      n/a       n/a        0     keep-out at clock line ends
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

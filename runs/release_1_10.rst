@@ -216,8 +216,15 @@ inputs, it ended the same. Its check with every net regular: 414 markers,
 7 of them between a routed and a held net, none against a clock net (6
 end-of-line keep-out and 1 end-of-line spacing, at two places between two
 signal nets), where round 3's check had kept 73, each against a clock
-net. The flow now builds these obstructions (a5b0245); no release has
-built it yet.
+net. Round 5 from that check released the 4 signal nets that its
+markers name (both nets of each, held ones included), with 2,601 keep-out
+obstructions: 28 markers after the first iteration, 0 at the end of the
+third, 1.7 min at a peak of 5.8 GB; its check with every net regular:
+407 markers, **0 between a routed and a held net** (the others lie
+within one net or between two nets that a round routed, which sign-off's
+routing check has not reported). The flow now builds these obstructions
+(a5b0245); no release has built it yet, and this trial's database has
+had no fill, Vt, hold or final stage and no sign-off run.
 
 A round 4 without them (the flow as released, its stall rule left out) was
 stopped during its route to free the cores for ``top_ko_110``; it decided

@@ -28,8 +28,8 @@ clean clone of 0ecf03f with an empty build folder. Its open items:
   that a held clock wire's own line ends set. The flow now puts an
   obstruction over the end-of-line keep-out region of each held clock
   wire's line end on M4 and M5 (a5b0245); on release 1.10's round-3
-  database one round with them left 7 markers between routed and held
-  nets, none against a clock net (trial `top_ko_110`). No release has
+  database the two rounds after its check left 7 and then 0 markers
+  between routed and held nets (trial `top_ko_110`). No release has
   built it yet. The other 2 markers come from the hold ECO stage, which
   holds the other nets as special wires. Slack (setup +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps
   at FF), clocks, IR, power, bench and coverage pass.
@@ -221,7 +221,7 @@ misses. In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110`: one round left 7 markers between routed and held nets, none against a clock net, at two places between signal nets, which the next round releases on both sides); no release has built it (`runs/release_1_10.rst`) |
+| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110` on release 1.10's round-3 database: round 4 left 7 markers between routed and held nets, none against a clock net, and round 5, which released both nets of each, left 0); no release has built it (`runs/release_1_10.rst`) |
 | top DRC | the deck's result on release 1.10 was not read before these records; release 1.8 had 69 corner-to-corner markers of the same cause |
 | top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Three are a tile's width of wire on M2 behind a BUFx2 or BUFx3: the ECO route's round 3 routed every signal net again on guides of a new global route, so nets that the ECO's repair had timed on their routed wires came back on other layers (`runs/release_1_10.rst`). No slew repair after the ECO's route exists yet |
 | hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
