@@ -110,8 +110,10 @@ cells, 11,145 um2, 17.6 mW, 1,398 cycles a histogram; routing, DRC
 Sign-off of vbs_top
 -------------------
 
-``signoff run signoff/vbs_top.toml --record``: **FAIL**; the groups read
-from its output while the ``drc`` group ran:
+``signoff run signoff/vbs_top.toml --record``: **FAIL**, 23 groups passed;
+failed: routing, drc, lvs, electrical; open: levels (3,475 s for the
+``drc`` group, the last to end). Figures: setup +32.1 ps, hold +9.0 ps,
+652,235 um of wire, 235.8 mW, 1,514 cycles a histogram.
 
 ============================== ============================================
 group                          result
@@ -123,6 +125,12 @@ routing                        FAIL: 75 markers, the 73 of the ECO route's
                                ``s_axis_tdata[76]``, on M3 between
                                ``net17307`` and ``net8801``); the short
                                among them fails the ``shorts`` item too
+drc                            FAIL on the 320 windows run of 1,598: 1
+                               M2.S.6 and 1 M3.S.6 (corner to corner) at
+                               the hold ECO stage's two markers, 12 M4.S.2
+                               and 2 M5.S.2 (spacing, 40 nm) at markers
+                               of the ECO route's check between signal
+                               nets and held clock nets
 lvs                            FAIL: 1 short,
                                ``clknet_2_3__leaf_u_ingest.north_clk`` to
                                ``u_ingest.data_north_q[220]`` on M4 at
@@ -143,6 +151,7 @@ slack                          PASS (36 of 36): setup +32.1 ps at SS
                                write data of ``u_sram_6_0``)
 clocks                         PASS (16 of 16)
 ir                             PASS
+mutants                        PASS (2 of 2, 2,481 s)
 power, bench, coverage,        PASS
 equiv, rtl, gatesim, macros,
 crossings, grid, parasitics,
@@ -194,8 +203,8 @@ check-final          PASS at both levels: utilization 61.8% (tile) and
                      55.0% (top), channels hold no cell but repeaters,
                      taps and fill, SLVT 0.1%, port registers within their
                      bounds
-flat accumulators    PASS at SS: 40 loops, single cycle, no exception,
-                     setup +43.1 ps, hold +83.9 ps
+flat accumulators    PASS: 40 loops, single cycle, no exception; at SS
+                     setup +43.1 ps, hold +83.9 ps; at FF hold +38.8 ps
 ==================== ========================================================
 
 Trials on the ECO route's round-3 database

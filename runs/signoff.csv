@@ -14,16 +14,16 @@ vbs_tile,timed_endpoints,27058
 vbs_tile,wire_length_um,180131
 vbs_top,bench_block_cycles_per_histogram,183
 vbs_top,bench_cycles_per_histogram,1514
-vbs_top,cell_area_um2,3290.2
+vbs_top,cell_area_um2,3223.55
 vbs_top,core_area_um2,151882
 vbs_top,die_area_um2,153592
 vbs_top,excepted_endpoints,76
 vbs_top,exceptions,8
-vbs_top,hold_slack_ns,0.008282
+vbs_top,hold_slack_ns,0.008981
 vbs_top,max_delays_ns,0.943
 vbs_top,period_ns,0.943
-vbs_top,power_mw,235.859
-vbs_top,setup_slack_ns,0.021531
+vbs_top,power_mw,235.752
+vbs_top,setup_slack_ns,0.032074
 vbs_top,synth_cells,12797
 vbs_top,timed_endpoints,22056
-vbs_top,wire_length_um,692790
+vbs_top,wire_length_um,652235

@@ -19,8 +19,9 @@ clean clone of 0ecf03f with an empty build folder. Its open items:
   input that the feeder and result protocols allow (`tb/README.rst`,
   Limits), so the tile's run and, through the level check, the top's stay
   open.
-- `vbs_top` FAILs on `routing` (75 markers), `lvs` (one short among them)
-  and `electrical` (7 pins over the slew limit at SS, worst
+- `vbs_top` FAILs on `routing` (75 markers), `drc` (16 markers on the 320
+  windows run), `lvs` (one short among the routing markers) and
+  `electrical` (7 pins over the slew limit at SS, worst
   `place10037/A` at 408.9 ps, 105 um of M2 behind a BUFx2 after the ECO
   route's third round routed it again). 73 of the routing markers are those of
   the ECO route's last check, each between a signal net and a held clock
@@ -148,12 +149,12 @@ synthesis.
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_10`, 0ecf03f |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +14.6 ps (spread 63.4 ps), `cfg_clk` registers +8.9 ps, SRAM clock pins +3.6 ps; at FF -2.7, -10.1 and +2.5 ps | `clock-report` in `release_1_10`, 0ecf03f |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), no exception; +38.8 ps hold (FF) at release 1.8 | `flat-accumulators` in `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_10`, 0ecf03f |
 | flat timing of both routed levels | at least 0 | +21.5 ps setup (SS), +8.3 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_8`, b5f16f7 |
 | top static IR drop | at most 2% | 1.54% (VSS), 1.36% (VDD) | `release_1_10`, 0ecf03f |
-| top DRC | clean | **69 corner-to-corner markers (21 M2.S.6, 48 M3.S.6) on 320 of the 1,598 windows**, between nets that the ECO's route routed and nets that it held | `release_1_8`, b5f16f7 |
+| top DRC | clean | **16 markers on 320 of the 1,598 windows**: 12 M4.S.2 and 2 M5.S.2 at markers of the ECO route's check between signal nets and held clock nets, 1 M2.S.6 and 1 M3.S.6 at the hold ECO stage's two markers | `release_1_10`, 0ecf03f |
 | top routing and LVS | clean | **routing: 75 markers**, 73 of the ECO route's last check between signal nets and held clock nets (end-of-line keep-out and spacing, corner spacing; 65 on M4) and 2 of the hold ECO stage's check; **LVS: 1 short** among them (`clknet_2_3__leaf_u_ingest.north_clk` to `u_ingest.data_north_q[220]` on M4) | `release_1_10`, 0ecf03f |
-| block power (workload run, TT) | none | 235.9 mW | `release_1_8`, b5f16f7 |
+| block power (workload run, TT) | none | 235.8 mW | `release_1_10`, 0ecf03f |
 | CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 693800f (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
@@ -222,7 +223,7 @@ misses. In short:
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
 | top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110` on release 1.10's round-3 database: round 4 left 7 markers between routed and held nets, none against a clock net, and round 5, which released both nets of each, left 0); no release has built it (`runs/release_1_10.rst`) |
-| top DRC | the deck's result on release 1.10 was not read before these records; release 1.8 had 69 corner-to-corner markers of the same cause |
+| top DRC | at release 1.10, 16 markers on the 320 windows run, each at a routing marker: 14 of the ECO route's (M4.S.2, M5.S.2) and 2 of the hold ECO stage's (M2.S.6, M3.S.6); release 1.8 had 69 corner-to-corner markers |
 | top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Three are a tile's width of wire on M2 behind a BUFx2 or BUFx3: the ECO route's round 3 routed every signal net again on guides of a new global route, so nets that the ECO's repair had timed on their routed wires came back on other layers (`runs/release_1_10.rst`). No slew repair after the ECO's route exists yet |
 | hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
