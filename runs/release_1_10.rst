@@ -205,7 +205,14 @@ check-final          PASS at both levels: utilization 61.8% (tile) and
                      bounds
 flat accumulators    PASS: 40 loops, single cycle, no exception; at SS
                      setup +43.1 ps, hold +83.9 ps; at FF hold +38.8 ps
+flat timing          PASS: at SS setup +32.1 ps, hold +13.7 ps; at FF hold
+                     +5.0 ps; every group (accumulator, feeder, result,
+                     control, boundary) without a failing endpoint
 ==================== ========================================================
+
+``make -j2 signoff`` took 331 min 41 s and ended with an error, as it
+does when a level's run fails; ``make -j2 handoff`` then wrote the
+hand-off views in 84 s.
 
 Trials on the ECO route's round-3 database
 ------------------------------------------
