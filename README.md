@@ -158,7 +158,7 @@ synthesis.
 | top DRC | clean | **16 markers on 320 of the 1,598 windows**: 12 M4.S.2 and 2 M5.S.2 at markers of the ECO route's check between signal nets and held clock nets, 1 M2.S.6 and 1 M3.S.6 at the hold ECO stage's two markers | `release_1_10`, 0ecf03f |
 | top routing and LVS | clean | **routing: 75 markers**, 73 of the ECO route's last check between signal nets and held clock nets (end-of-line keep-out and spacing, corner spacing; 65 on M4) and 2 of the hold ECO stage's check; **LVS: 1 short** among them (`clknet_2_3__leaf_u_ingest.north_clk` to `u_ingest.data_north_q[220]` on M4) | `release_1_10`, 0ecf03f |
 | block power (workload run, TT) | none | 235.8 mW | `release_1_10`, 0ecf03f |
-| CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants); 1,379 s (22 min 59 s in all) on 6 cores beside a release run | clean clones of 693800f (`CI_CORES=14`) and 49a729d (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
+| CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants) at 14 cores; 1,260 s (21 min) at 8 cores and 1,547 s (25 min 47 s) at 6 cores, each beside a release run | clean clones of 693800f (`CI_CORES=14`), 79c5f85 (`CI_CORES=8`) and 0ecf03f (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
