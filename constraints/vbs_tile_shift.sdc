@@ -11,9 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: the scan enable is held high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -52,6 +49,9 @@ set_output_delay {*}$outside -max $budget $control_out
 set_output_delay {*}$outside -min 0 $control_out
 
 # scan
+# scan_en is timed here with both of its values, as an input like scan_in, so that
+# the change between shift and capture reaches every SE and clock-gate test-enable
+# pin within the half period that the budget leaves inside
 set scan_in_ports [get_ports {scan_en scan_in*}]
 set scan_out_ports [get_ports scan_out*]
 set_input_delay {*}$outside -max $budget $scan_in_ports

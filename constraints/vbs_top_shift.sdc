@@ -8,9 +8,6 @@ create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode: the tester holds scan_en high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -33,7 +30,10 @@ set cfg [at_mean_arrival cfg_clk]
 set half 2500
 
 # core_clk ports
-set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*] m_axis_tready}]
+# scan_en is timed here with both of its values, on core_clk like the scan inputs, so
+# that its change between shift and capture reaches every SE and clock-gate
+# test-enable pin, the tiles' included, within the half period left inside
+set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*] m_axis_tready scan_en}]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]

@@ -2,7 +2,7 @@
 # suppressor, hardened once and placed eight times in vbs_top
 kind = "block"
 kit = "asap7"
-cells = 56000                 # ceiling: twice the planned 28,000 cells
+cells = 28000                 # planned cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0             # the tile's share of 3% per rail; vbs_top takes 2.0

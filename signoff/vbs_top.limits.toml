@@ -2,7 +2,7 @@
 # vbs_tile partitions and sixteen 64x256 histogram buffers
 kind = "block"
 kit = "asap7"
-cells = 24000                 # ceiling: twice the top's own planned 12,000 cells
+cells = 12000                 # the top's own planned cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0             # the top's share of 3% per rail; vbs_tile takes 1.0
