@@ -90,8 +90,10 @@ as in ``func``.
 Resets
 ------
 
-Both resets are active low. Each can be asserted asynchronously at any
-time and is released through a two-flop synchronizer on its own clock.
+Both resets are active low. Either edge of each may come at any time:
+both the assertion and the release are sampled on the reset's own clock
+through a two-flop synchronizer, so that clock must run for the minimum
+assertion below.
 ``cfg_rst_n`` also passes a second synchronizer on ``core_clk``. The
 block's constraints bound the path from each reset pin to its first
 synchronizer stage to 943 ps and check no hold on it.
@@ -132,9 +134,10 @@ setting written without a commit has no effect.
 A histogram is a packet of 128 beats with ``tlast`` on the last one.
 Short and long packets are padded or cut and flagged in their results, so
 the result stream holds one record per packet in packet order.
-``s_axis_tready`` falls while the next buffer in rotation is busy. At the
-sustained rate the block takes 183 ``core_clk`` cycles per histogram
-against a limit of 230 (top bench, workload run).
+``s_axis_tready`` falls only during a short packet's padding and while the
+next buffer in rotation is busy. At the sustained rate the block takes 183
+``core_clk`` cycles per histogram against a limit of 230 (top bench,
+workload run).
 
 Port budgets
 ------------
@@ -178,8 +181,8 @@ them.
      - held high for the whole shift
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
-     - asynchronous assertion
-     - asynchronous assertion
+     - either edge at any time, sampled on the reset's own clock
+     - as in ``func``
 
 The tile's own ports, which only the top reaches, have 60% of the period
 outside in ``func`` and 50% in ``shift``.

@@ -116,10 +116,26 @@ address name             access reset        fields
 0x040   ``LONG_COUNT``   RO     0            long packets
 ======= ================ ====== ============ ======================================================
 
-The settings registers read back their shadow value. Counters are 32 bits
-and wrap. The counters and sticky bits are kept on core_clk and are reset
-by a core reset and by CLEAR, never by a cfg reset. The settings are reset
-by a cfg reset only.
+The settings registers read back their shadow value. Bits outside a
+field of a settings register are ignored on write and read as zero.
+Counters are 32 bits and wrap. The counters and sticky bits are kept on
+core_clk and are reset by a core reset and by CLEAR, never by a cfg reset.
+The settings are reset by a cfg reset only.
+
+Every counter and sticky bit takes its event on the second core_clk edge
+after the handshake that it counts, and all the counters and bits of one
+event take it on the same edge. ``HIST_COUNT``, ``SHORT_COUNT``,
+``LONG_COUNT`` and ``STATUS`` bits 0 and 1 count at the accepted ``tlast``
+beat of a packet on ``s_axis``; ``RESULT_COUNT``, ``ABORT_COUNT`` and
+``STATUS`` bit 2 count at the accepted beat 3 of a record on ``m_axis``. A
+read returns the value held just before the cfg_clk edge on which
+``ARADDR`` was accepted, so a read accepted on the third core_clk edge
+after the handshake or later sees the event, and one accepted earlier does
+not.
+
+``STATUS`` bit 8 is any tile's ``ctl_busy``, read live. Results that have
+left the tiles and wait for ``m_axis`` do not set it, so it can read 0
+while records are still in the block.
 
 Concurrent requests
 -------------------
@@ -129,6 +145,9 @@ case                                            outcome
 =============================================== =================================================
 read and write of one register in one cycle     the read returns the value before the write
 write address and write data on separate cycles the slave waits for both, then responds
+COMMIT or CLEAR written to ``CONTROL``          the live registers load on the second core_clk
+                                                edge, and CLEAR acts on the third, after the
+                                                cfg_clk edge that raises ``BVALID`` for the write
 CLEAR on the same core edge as a new event      the event is kept: the counter reads 1, the bit 1
 COMMIT while a tile takes a buffer              the take sees all old or all new settings; it sees
                                                 the new ones when the take is two or more core
@@ -144,10 +163,10 @@ core reset during a result                      the result is lost; ``m_axis_tva
                                                 without ``tlast``, and the receiver, which shares
                                                 ``core_rst_n``, drops the part it has
 cfg reset during an AXI4-Lite transfer          the transfer is dropped without a response; the
-                                                master, which shares ``cfg_rst_n``, abandons it
+                                                master, which shares ``cfg_rst_n``, abandons it;
+                                                a CLEAR cut by the reset may or may not have
+                                                acted, which shows, since the counters keep
+                                                through a cfg reset
 cfg reset during traffic                        histograms in flight finish with their latched
                                                 settings; later takes see the defaults
 =============================================== =================================================
-
-A counter read returns the value that the counter held just before the
-cfg_clk edge on which ``ARADDR`` was accepted.

@@ -27,7 +27,7 @@ Parameters
 =================== ======= ==================================================
 name                value   meaning
 =================== ======= ==================================================
-``LANES``           2       bins evaluated per cycle in a tile (2 or 3 allowed)
+``LANES``           2       bins evaluated per cycle in a tile (the RTL supports 2)
 ``BINS``            1,024   bins per histogram
 ``NEAR_BINS``       128     bins 0 to 127, the fit window
 ``FLOOR_FIRST``     768     bins 768 to 1023 give the floor
@@ -39,7 +39,9 @@ name                value   meaning
 ``RESULT_BEATS``    4       64-bit beats per result record
 =================== ======= ==================================================
 
-``LANES`` is set in ``rtl/vbs_pkg.sv`` and in the model. The sums below are
+``LANES`` is set in ``rtl/vbs_pkg.sv`` and in the model. The RTL supports 2
+only: the CFAR stops elaboration at any other value, and the feeder's word
+select needs the 256-bit word to divide by ``16*LANES``. The sums below are
 formed over lane groups of ``LANES`` consecutive bins, and saturation is
 decided once per group, so results depend on ``LANES``. Group ``g`` holds
 bins ``LANES*g`` to ``LANES*g + LANES - 1`` that lie below 128.
@@ -251,8 +253,9 @@ The residual terms carry 14 fractional bits so that cause 1 is reached by
 histograms far from a decay above the floor (bins that rise across the fit
 window, for example) and never by a fog scene, whose sums stay below 1% of
 the limit. At two lanes the largest group total is below ``2^39``, so the
-overflow test on the operand and sum signs is exact. At three lanes it can
-reach ``1.5 * 2^39``, and the sum then needs a 41-bit add.
+overflow test on the operand and sum signs is exact. At three lanes, which
+the RTL does not support, it could reach ``1.5 * 2^39`` and the sum would
+need a 41-bit add.
 
 Cause 2 cannot be reached from a histogram. ``S_EE``, ``S_iEE`` and
 ``S_iiEE`` depend on ``k`` alone, and over all 65,536 values of ``k`` the
@@ -311,8 +314,9 @@ beat bits    field
 ==== ======= ===========================================================
 
 Every bit not listed is zero, and so is every field of a peak that is not
-reported. A reported peak's ``y`` is at least ``CFAR_MIN`` and so never
-negative.
+reported. The abort iteration and the abort lane group are zero when the
+cause is 0, and the group is zero unless the cause is 1. A reported peak's
+``y`` is at least ``CFAR_MIN`` and so never negative.
 
 Histogram buffers
 -----------------
@@ -336,8 +340,10 @@ READING   owned by its tile                           the tile's release
 ========= =========================================== ==========================
 
 The writer writes only a FILLING buffer and the feeder reads only the
-READING buffer of its tile, so the single port never sees both. The ingest
-holds ``s_axis_tready`` low while the next buffer in rotation is not FREE.
+READING buffer of its tile, so the single port never sees both.
+``s_axis_tready`` is low only during a short packet's padding and while the
+next buffer in rotation is not FREE; there is no turn-around cycle between
+packets.
 
 Packet rules:
 
@@ -346,12 +352,14 @@ Packet rules:
 * ``tlast`` on beat 127 ends a normal packet.
 * ``tlast`` on beat ``n < 127`` ends a short packet. The bins after beat
   ``n`` read as zero: the ingest completes the current word with zeros and
-  writes zero words up to word 63, with ``tready`` low meanwhile. The
-  buffer becomes FULL only once word 63 is written.
+  writes zero words up to word 63, with ``tready`` low meanwhile. It writes
+  one zero word a cycle, the completed half word included, so after a short
+  packet of ``b`` beats ``tready`` is low for ``64 - floor(b/2)`` cycles.
+  The buffer becomes FULL only once word 63 is written.
 * A packet without ``tlast`` on beat 127 is long. Its later beats are
-  accepted and dropped up to the beat with ``tlast``, and the buffer
-  becomes FULL on that beat, so a ``tlast`` that comes after a gap in
-  ``tvalid`` is still flagged in its own result.
+  accepted and dropped up to the beat with ``tlast``, which makes the
+  buffer FULL, so a ``tlast`` that comes after a gap in ``tvalid`` is
+  still flagged in its own result.
 
 Every packet gives exactly one result, and results leave in packet order.
 
@@ -363,6 +371,12 @@ context holds the channel, the packet flags, the settings latched at the
 take, ``F``, ``A``, ``k``, the abort fields and the peaks. The CFAR and the
 result writer of histogram ``h`` use ``h``'s copy while the next histogram
 runs its pass 1 in the other.
+
+A buffer becomes FULL on the core_clk edge after its ``tlast`` beat (for a
+short packet, after its last zero word), and a free tile takes it on the
+third core_clk edge after that. With the COMMIT timing of the interface
+specification (Concurrent requests), a packet into an idle tile uses a
+COMMIT whose ``BVALID`` rose on or before the edge of its ``tlast`` beat.
 
 The feeder protocol, with every signal registered at both ends:
 
