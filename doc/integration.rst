@@ -51,8 +51,16 @@ in ``build/handoff/MANIFEST.txt``.
      - The kit has one set of extraction rules, so both corners carry the
        same parasitics.
    * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - the constraints of each mode as signed off
+     - ``<level>_<mode>_<corner>.sdc``, modes ``func`` and ``shift``,
+       corners SS, TT and FF
+     - The constraints of each mode as sign-off resolves them at the
+       corner, in plain SDC that OpenSTA reads alone: each port budget
+       names its reference register's clock pin (``-reference_pin``), and
+       the header gives that pin's clock arrival and the mean of the
+       clock's registers. ``make handoff`` reads each file back in OpenSTA
+       with the netlist and SPEF, and fails unless the worst slacks of the
+       design, of its inputs and of its outputs match the writing session
+       and the reference pins match sign-off's own session.
    * - Liberty
      - ``<level>_SS.lib``, ``<level>_FF.lib``
      - timing model of the routed level, written without port drivers

@@ -1,14 +1,14 @@
 HANDOFF_DIR ?= build/handoff
 RUN_NAME ?= unnamed
 
-.PHONY: handoff
+.PHONY: handoff handoff-sdc-fault
 
 ifneq ($(words $(MAKEFILE_LIST)),1)
 
 # the hand-off runs in a make of its own, which knows no flow rules, so that a
 # missing or older routed database stops it instead of starting the flow again
-handoff:
-	$(MAKE) --no-print-directory -f flow/handoff.mk handoff
+handoff handoff-sdc-fault:
+	$(MAKE) --no-print-directory -f flow/handoff.mk $@
 
 else
 
@@ -21,23 +21,26 @@ TILE_OUT := $(HANDOFF_DIR)/vbs_tile
 TOP_OUT := $(HANDOFF_DIR)/vbs_top
 CORNERS := SS FF
 
-# the SDC of each mode as signed off
-mode_sdc = $(shell python3 -c 'import tomllib; print(" ".join(f for m in tomllib.load(open("$(1)", "rb"))["mode"] for f in m["sdc"]))')
-TILE_SDC := $(call mode_sdc,signoff/vbs_tile.toml)
-TOP_SDC := $(call mode_sdc,signoff/vbs_top.toml)
-ifeq ($(TILE_SDC),)
+# the modes as signed off, and the SDC files of each; the constraints are handed off
+# resolved for each mode at each of sign-off's corners
+SDC_CORNERS := SS TT FF
+mode_names = $(shell python3 -c 'import tomllib; print(" ".join(m["name"] for m in tomllib.load(open("$(1)", "rb"))["mode"]))')
+mode_files = $(shell python3 -c 'import tomllib; print(" ".join(f for m in tomllib.load(open("$(1)", "rb"))["mode"] if m["name"] == "$(2)" for f in m["sdc"]))')
+TILE_MODES := $(call mode_names,signoff/vbs_tile.toml)
+TOP_MODES := $(call mode_names,signoff/vbs_top.toml)
+ifeq ($(TILE_MODES),)
 $(error no modes read from signoff/vbs_tile.toml)
 endif
-ifeq ($(TOP_SDC),)
+ifeq ($(TOP_MODES),)
 $(error no modes read from signoff/vbs_top.toml)
 endif
 
 TILE_FILES := $(TILE_OUT)/vbs_tile.gds $(TILE_OUT)/vbs_tile.lef $(TILE_OUT)/vbs_tile.v $(TILE_OUT)/vbs_tile_pg.v \
 	$(foreach c,$(CORNERS),$(TILE_OUT)/vbs_tile_$(c).spef $(TILE_OUT)/vbs_tile_$(c).lib) \
-	$(addprefix $(TILE_OUT)/,$(notdir $(TILE_SDC)))
+	$(foreach m,$(TILE_MODES),$(foreach c,$(SDC_CORNERS),$(TILE_OUT)/vbs_tile_$(m)_$(c).sdc))
 TOP_FILES := $(foreach c,$(CORNERS),$(TOP_OUT)/vbs_top_$(c).lib $(TOP_OUT)/vbs_top_$(c).spef) \
 	$(TOP_OUT)/vbs_top.gds $(TOP_OUT)/vbs_top.lef $(TOP_OUT)/vbs_top.v $(TOP_OUT)/vbs_top_pg.v \
-	$(addprefix $(TOP_OUT)/,$(notdir $(TOP_SDC)))
+	$(foreach m,$(TOP_MODES),$(foreach c,$(SDC_CORNERS),$(TOP_OUT)/vbs_top_$(m)_$(c).sdc))
 
 .DELETE_ON_ERROR:
 
@@ -71,7 +74,24 @@ $(TILE_OUT)/vbs_tile_pg.v: $(HANDOFF_TILE)/6_final.odb flow/handoff.tcl
 $(TILE_OUT)/vbs_tile_%.spef: $(HANDOFF_TILE)/6_final.odb flow/handoff.tcl
 	$(call handoff_run,VIEW=spef CORNER=$* DESIGN=vbs_tile DB=$<,vbs_tile_spef_$*)
 
-$(foreach sdc,$(TILE_SDC),$(eval $(TILE_OUT)/$(notdir $(sdc)): $(sdc) ; $$(handoff_copy)))
+# constraints: each mode at each corner as sign-off resolves it, with the reference
+# register of every port budget written out, then read back in OpenSTA alone; the typical
+# corner takes the slow corner's extraction, since the kit has one set of rules
+spef_corner = $(if $(filter TT,$(1)),SS,$(1))
+sdc_check = mkdir -p $(HANDOFF_LOG) && env KIT_LIB_DIR=$(1) CORNER=$(2) DESIGN=$(3) NETLIST=$(4) SPEF=$(5) SDC=$@ \
+	SIGNOFF_SDC=$(SIGNOFF_REPORTS)/$(3)/timing/$(6)/$(2)/effective.sdc $(7) \
+	sta -no_init -no_splash -exit flow/handoff_sdc_check.tcl > $(HANDOFF_LOG)/$(3)_sdc_$(6)_$(2)_check.log 2>&1 \
+	|| { tail -20 $(HANDOFF_LOG)/$(3)_sdc_$(6)_$(2)_check.log; echo "handoff: $(3) $(6) $(2) SDC check failed"; exit 1; }; \
+	tail -2 $(HANDOFF_LOG)/$(3)_sdc_$(6)_$(2)_check.log
+
+define tile_sdc
+$(TILE_OUT)/vbs_tile_$(1)_$(2).sdc: $(HANDOFF_TILE)/6_final.odb $(TILE_OUT)/vbs_tile_$(call spef_corner,$(2)).spef \
+		$(TILE_OUT)/vbs_tile.v $(call mode_files,signoff/vbs_tile.toml,$(1)) flow/handoff.tcl flow/handoff_sdc_check.tcl flow/handoff_slacks.tcl
+	$$(call handoff_run,VIEW=sdc MODE=$(1) CORNER=$(2) DESIGN=vbs_tile DB=$$< SPEF=$$(word 2,$$^) \
+		SDC="$(call mode_files,signoff/vbs_tile.toml,$(1))" KIT_LIB_DIR=$(HANDOFF_TILE)/lib,vbs_tile_sdc_$(1)_$(2))
+	$$(call sdc_check,$(HANDOFF_TILE)/lib,$(2),vbs_tile,$$(word 3,$$^),$$(word 2,$$^),$(1),)
+endef
+$(foreach m,$(TILE_MODES),$(foreach c,$(SDC_CORNERS),$(eval $(call tile_sdc,$(m),$(c)))))
 
 # top: its own abstract, and timing views from an SDC without port drivers, since
 # write_timing_model would count the clock port's driver into every arc
@@ -100,7 +120,43 @@ $(TOP_OUT)/vbs_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(TOP_OUT)/vbs_top_%.spef $
 	$(call handoff_run,VIEW=lib CORNER=$* DESIGN=vbs_top DB=$< SPEF=$(word 2,$^) SDC=$(word 3,$^) \
 		KIT_LIB_DIR=$(HANDOFF_TOP)/lib MACRO_LIBS="$(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(word 4,$^)",vbs_top_lib_$*)
 
-$(foreach sdc,$(TOP_SDC),$(eval $(TOP_OUT)/$(notdir $(sdc)): $(sdc) ; $$(handoff_copy)))
+define top_sdc
+$(TOP_OUT)/vbs_top_$(1)_$(2).sdc: $(HANDOFF_TOP)/6_final.odb $(TOP_OUT)/vbs_top_$(call spef_corner,$(2)).spef \
+		$(TOP_OUT)/vbs_top.v $(HANDOFF_TILE)/abstract/vbs_tile_$(2).lib $(call mode_files,signoff/vbs_top.toml,$(1)) \
+		flow/handoff.tcl flow/handoff_sdc_check.tcl flow/handoff_slacks.tcl
+	$$(call handoff_run,VIEW=sdc MODE=$(1) CORNER=$(2) DESIGN=vbs_top DB=$$< SPEF=$$(word 2,$$^) \
+		SDC="$(call mode_files,signoff/vbs_top.toml,$(1))" KIT_LIB_DIR=$(HANDOFF_TOP)/lib \
+		MACRO_LIBS="$(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $$(word 4,$$^)",vbs_top_sdc_$(1)_$(2))
+	$$(call sdc_check,$(HANDOFF_TOP)/lib,$(2),vbs_top,$$(word 3,$$^),$$(word 2,$$^),$(1),\
+		MACRO_LIBS="$(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $$(word 4,$$^)")
+endef
+$(foreach m,$(TOP_MODES),$(foreach c,$(SDC_CORNERS),$(eval $(call top_sdc,$(m),$(c)))))
+
+# the SDC check on two bad inputs made from the tile's functional SS file: the input
+# budgets of its first -max value 100 ps shorter, and another register as the reference;
+# each must fail
+FAULT_DIR := $(HANDOFF_DIR)/fault
+handoff-sdc-fault: $(TILE_OUT)/vbs_tile_func_SS.sdc $(TILE_OUT)/vbs_tile.v $(TILE_OUT)/vbs_tile_SS.spef
+	mkdir -p $(FAULT_DIR)
+	python3 -c 'import re, sys; \
+	  sdc, netlist, out = sys.argv[1:]; text = open(sdc).read(); \
+	  budget = re.search(r"^set_input_delay ([0-9.]+) .* -max ", text, re.M).group(1); \
+	  bad = re.sub(r"^set_input_delay " + re.escape(budget) + r"( .* -max )", lambda m: "set_input_delay %.4f%s" % (float(budget) - 100, m.group(1)), text, flags=re.M); \
+	  open(out + "/budget.sdc", "w").write(bad); \
+	  reference = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", text).group(1); \
+	  registers = re.findall(r"^ SDFHx1_ASAP7_75t_L \\?(\S+) ", open(netlist).read(), re.M); \
+	  other = next(r + "/CLK" for r in registers if r + "/CLK" != reference); \
+	  open(out + "/reference.sdc", "w").write(text.replace("{" + reference + "}", "{" + other + "}")); \
+	  print("handoff-sdc-fault: budget %s ps made %.1f ps; reference %s made %s" % (budget, float(budget) - 100, reference, other))' \
+	  $< $(TILE_OUT)/vbs_tile.v $(FAULT_DIR)
+	for fault in budget reference; do \
+	  if env KIT_LIB_DIR=$(HANDOFF_TILE)/lib CORNER=SS DESIGN=vbs_tile NETLIST=$(TILE_OUT)/vbs_tile.v SPEF=$(TILE_OUT)/vbs_tile_SS.spef \
+	      SDC=$(FAULT_DIR)/$$fault.sdc SIGNOFF_SDC=$(SIGNOFF_REPORTS)/vbs_tile/timing/func/SS/effective.sdc \
+	      sta -no_init -no_splash -exit flow/handoff_sdc_check.tcl > $(FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "handoff-sdc-fault: the check passed the bad $$fault input"; exit 1; \
+	  fi; \
+	  echo "handoff-sdc-fault: $$fault: $$(grep -m1 '^Error' $(FAULT_DIR)/$$fault.log)"; \
+	done
 
 # the sustained workload as the sign-off benches of both levels measured it
 SIGNOFF_REPORTS ?= build/signoff

@@ -109,6 +109,79 @@ switch $view {
         puts "write_timing_model: [expr {[clock seconds] - $started}] s"
     }
 
+    sdc {
+        # a mode's constraints as sign-off resolves them, for one corner: the session reads what
+        # sign-off's timing reads (kit cells, macro views, the routed layout and its extraction), then
+        # the mode's SDC with the tree built, so that each port budget takes the reference register
+        # that sign-off takes at this corner; write_sdc then gives plain constraints that OpenSTA
+        # reads without the procedures that chose the references
+        source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+        foreach vt {LVT SLVT} {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                set found [glob -nocomplain $::env(KIT_LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+                if {[llength $found] != 1} {
+                    puts "Error: expected one $group $vt $corner library in $::env(KIT_LIB_DIR), found [llength $found]"
+                    exit 1
+                }
+                read_liberty [lindex $found 0]
+            }
+        }
+        foreach lib [split [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]] {
+            need $lib
+            read_liberty $lib
+        }
+        need $::env(SPEF)
+        read_spef $::env(SPEF)
+        set ::clock_tree_built 1
+        set ::env(SIGNOFF_MODE) $::env(MODE)
+        set ::env(SIGNOFF_CORNER) $corner
+        foreach file [split $::env(SDC)] {
+            need $file
+            read_sdc $file
+        }
+        # the SDC's own procedures propagated the clocks; the arrivals below need a timed graph
+        sta::worst_slack_cmd max
+
+        # the reference registers that the SDC chose, with their clock arrival at this corner
+        if {![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0} {
+            puts "Error: the SDC chose no reference register"
+            exit 1
+        }
+        set header {}
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            set pin $::clock_arrival::chosen($key)
+            set clock [lindex [split $key ,] 0]
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $arrivals $clock]} {
+                puts "Error: no arrival of $clock at [get_full_name $pin]"
+                exit 1
+            }
+            set arrival [sta::time_sta_ui [lindex [dict values [dict get $arrivals $clock]] 0]]
+            set mean [mean_clock_arrival $clock]
+            lappend header [format "#   %s: %s, clock arrival %.1f ps; mean of the clock's registers %.1f ps" \
+                                $clock [get_full_name $pin] $arrival $mean]
+            puts "reference $clock [get_full_name $pin] [format %.1f $arrival] [format %.1f $mean]"
+        }
+        source [file join [file dirname [info script]] handoff_slacks.tcl]
+        set slacks [handoff_slacks]
+        puts "slacks $slacks"
+
+        write_sdc -digits 4 $output.body
+        set handle [open $output.body]
+        set body [read $handle]
+        close $handle
+        file delete $output.body
+        set handle [open $output w]
+        puts $handle "# $design, mode $::env(MODE), corner $corner: [join [split $::env(SDC)] {, }] as sign-off resolves it"
+        puts $handle "# on the routed layout; written by flow/handoff.tcl (make handoff). Times in ps, loads in fF."
+        puts $handle "# Port budgets count from these registers' clock pins (-reference_pin below):"
+        puts $handle [join $header \n]
+        puts $handle "# Worst slacks in ps in the writing session, which the file read alone reproduces:"
+        puts $handle "#   $slacks"
+        puts -nonewline $handle $body
+        close $handle
+    }
+
     default {
         puts "Error: unknown view $view"
         exit 1

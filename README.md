@@ -206,12 +206,13 @@ registers that the top's sign-off resolved at each corner (`flat-checks`). It to
 Other targets: `make place cts route final abstract` (tile stages),
 `make place-top cts-top route-top final-top`, `make checks`,
 `make scan-flush-faults check-final-faults four-state-final-faults
-clock-report-fault flat-accumulators-fault flat-timing-reference-fault`
-(each own check on a bad input),
+clock-report-fault flat-accumulators-fault flat-timing-reference-fault
+handoff-sdc-fault` (each own check on a bad input),
 `make picture picture-top picture-units`, and `make handoff`, which writes the
 hand-off views of both routed levels (GDS, LEF, netlists with and without
-supply pins, SPEF at SS and FF, the signed-off SDC, Liberty at SS and FF) with
-a list of the files and their commit into `build/handoff`.
+supply pins, SPEF at SS and FF, Liberty at SS and FF, and the constraints of
+each mode at SS, TT and FF as sign-off resolves them, read back in OpenSTA
+alone) with a list of the files and their commit into `build/handoff`.
 
 ## Open items
 
