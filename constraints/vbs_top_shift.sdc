@@ -30,10 +30,7 @@ set cfg [at_mean_arrival cfg_clk]
 set half 2500
 
 # core_clk ports
-# scan_en is timed here with both of its values, on core_clk like the scan inputs, so
-# that its change between shift and capture reaches every SE and clock-gate
-# test-enable pin, the tiles' included, within the half period left inside
-set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*] m_axis_tready scan_en}]
+set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*] m_axis_tready}]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
@@ -53,6 +50,16 @@ set_input_delay {*}$cfg -max $half $cfg_in
 set_input_delay {*}$cfg -min 0 $cfg_in
 set_output_delay {*}$cfg -max $half $cfg_out
 set_output_delay {*}$cfg -min 0 $cfg_out
+
+# scan enable
+# The tester changes scan_en only with both clocks stopped, at least one shift period
+# after the last rising edge at the clock pins and one before the next, so its change is
+# timed with both of its values as a bound from the pin, not against a clock edge: one
+# shift period to every SE and clock-gate test-enable pin, the tiles' through their
+# views' setup arcs. No register samples it within a period of a clock edge, so it has
+# no hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 # core_rst_n and cfg_rst_n are asserted asynchronously and reach only the first

@@ -20,7 +20,7 @@ TILE_AREA_SOURCE := $(if $(TILE_CELL_AREA),,$(TILE_DB))
 
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) LIB_DIR=$(TOP_LIB_DIR) OUT_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
 	SRAM_LIB=$(SRAM_LIB) TILE_LIB=$(TILE_ABSTRACT)/vbs_tile_SS.lib TILE_LEF=$(TILE_ABSTRACT)/vbs_tile.lef \
-	TILE_DB=$(TILE_DB) TILE_CELL_AREA=$(TILE_CELL_AREA) SDC_FILE=constraints/vbs_top_flow.sdc \
+	TILE_DB=$(TILE_DB) TILE_CELL_AREA=$(TILE_CELL_AREA) SDC_FILE=constraints/vbs_top_func.sdc \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 top_run = mkdir -p $(TOP_LOG) && $(TOP_ENV) STAGE_LOG=$(TOP_LOG)/$(2).log $(1) > $(TOP_LOG)/$(2).log 2>&1 || (tail -30 $(TOP_LOG)/$(2).log; exit 1)
@@ -58,13 +58,13 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_scan.odb flow/pdn_top.tcl
 
 # timing-driven global placement with the port buffers, scan chains by location,
 # then ties, repair and legalisation
-$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_3_pdn.odb flow/global_place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc constraints/vbs_top_flow.sdc
+$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_3_pdn.odb flow/global_place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
 	$(call top_run,openroad -no_init -exit flow/global_place_top.tcl,3_1_place_gp)
 
 $(TOP_BUILD)/3_2_place_scan.odb: $(TOP_BUILD)/3_1_place_gp.odb flow/scan_stitch_top.py
 	$(call top_run,openroad -python -exit flow/scan_stitch_top.py $< $@,3_2_place_scan)
 
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_place_scan.odb flow/place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc constraints/vbs_top_flow.sdc
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_place_scan.odb flow/place_top.tcl flow/libs.tcl constraints/vbs_top_func.sdc
 	$(call top_run,openroad -no_init -exit flow/place_top.tcl,3_3_place)
 
 # checks

@@ -30,6 +30,12 @@ gds = "$tile/6_final.gds"
 lib = { slow = "$tile/abstract/vbs_tile_SS.lib", typical = "$tile/abstract/vbs_tile_TT.lib", fast = "$tile/abstract/vbs_tile_FF.lib" }
 
 [[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester changes scan_en only with both clocks stopped, at least one shift period after the last rising edge and one before the next, and the shift constraints bound its paths to one shift period (Hallein-VBS integration notes, Scan)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "both resets are asserted asynchronously outside the block and reach only two-flop synchronizers"
