@@ -4,6 +4,8 @@ TOP_BUILD ?= build/vbs_top
 TOP_LIB_DIR := $(TOP_BUILD)/lib
 TOP_LOG := $(TOP_BUILD)/logs
 TOP_THREADS := 8
+# the ECO's detailed routes run with more threads, on a machine where nothing else runs then
+TOP_ECO_THREADS := 14
 TOP_MAX_ROUTING_LAYER := M7
 TOP_PLACE_DENSITY := 0.5
 SRAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
@@ -143,7 +145,7 @@ $(TOP_BUILD)/5_4_eco_grt.odb: $(TOP_BUILD)/5_4_eco_in.spef flow/eco_top.tcl flow
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_grt.odb flow/eco_route_top.tcl flow/route_again.tcl flow/eco_route_round.tcl \
 		flow/eco_route_check.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
+	$(call top_run,$(TOP_BACKEND_ENV) THREADS=$(TOP_ECO_THREADS) openroad -no_init -exit flow/eco_route_top.tcl,5_4_eco)
 
 # late port registers and setup misses that the route left, closed by super-low Vt swaps
 # that keep every wire; port registers are trimmed from 40 ps after their mean (the bound is
@@ -162,7 +164,7 @@ $(TOP_BUILD)/5_6_hold_in.spef: $(TOP_BUILD)/5_5_vt.odb flow/eco_hold_top.tcl
 
 $(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_6_hold_in.spef flow/eco_hold_top.tcl flow/route_again.tcl flow/macro_libs.tcl \
 		flow/eco_route_check.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 \
+	$(call top_run,$(TOP_BACKEND_ENV) THREADS=$(TOP_ECO_THREADS) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 \
 		openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_hold.odb flow/final.tcl
