@@ -11,12 +11,11 @@ SPAD die. The design and its derivations are in the Hallein-VBS
 specification, and the ports and registers in the Hallein-VBS interface
 specification.
 
-Neither level is signed off. At release 1.5 the tile's sign-off run is
-OPEN with one open item, the control-logic mutant score. The top FAILs
-on hold at FF at two stream input paths (-6.6 ps at
-``u_ingest.channel_q[2]`` from ``s_axis_tuser[2]``), and is open on the
-tile's level. Every other group of both levels passes (``release_1_5``);
-the README lists the open items.
+Neither level is signed off. The tile's sign-off run of release 1.11 is
+OPEN with one open item, the control-logic mutant score. The last top
+signed off is release 1.10's, which FAILs on routing, DRC, LVS and pin
+slew and is open on the tile's level; its timing, clocks, IR drop and
+power pass. The README lists the open items.
 
 Hand-off views
 --------------
@@ -186,7 +185,7 @@ them.
    * - ``scan_en``
      - none
      - tied low
-     - held high for the whole shift
+     - changed only with both clocks stopped (Scan)
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - either edge at any time, sampled on the reset's own clock
@@ -289,6 +288,14 @@ and chain 19 its ``cfg_clk`` flops. Each tile has four chains on
 ``core_clk``.
 
 Shift runs at 200 MHz on both clock pins with ``scan_en`` held high. A
+test program changes ``scan_en`` only with both clocks stopped, at least
+5 ns (one shift period) after the last rising edge at the clock pins, and
+gives the next rising edge at least 5 ns after the change; this holds for
+the change from shift to capture and back. The ``shift`` constraints bound
+every path from the ``scan_en`` pin to an SE or clock-gate test-enable
+pin, the tiles' included, to those 5 ns, and the tile's own constraints
+time it as a ``core_clk`` input with half the shift period outside. In
+system use ``scan_en`` is tied low. A
 flush through all 20 chains (56,550 flops) takes 3,482 shift cycles, 17.4 us
 at 5 ns. The scan flush on the final netlists passes through every chain
 (20 chains, 56,550 flops, ``release_1_5``).

@@ -1005,13 +1005,20 @@ whose buffer drives a 12 fF net with a 59 ps input slew), 0.5 ps over the
 bound.
 
 In the ``shift`` mode both clock ports run at 5 ns (200 MHz) with their
-rising edges aligned as in ``func``, and ``scan_en`` is held high for the
-whole shift, which opens every clock gate. In ``func`` ``scan_en`` is held
-low. The tile's flow constraints leave ``scan_en`` free with three periods
-for setup (two for hold), so that placement does not treat it as a
-one-cycle signal and hold repair still sees the shift paths. At the top the
-case analysis on ``scan_en`` is lifted while the ports are buffered and
-while hold is repaired.
+rising edges aligned as in ``func``, and ``scan_en`` high opens every clock
+gate. In ``func`` case analysis holds ``scan_en`` low. In ``shift`` it is
+timed with both of its values. The tile times it as an input on
+``core_clk`` with half the shift period outside, as its other scan inputs.
+The top bounds it from its pin to one shift period
+(``set_max_delay 5000 -ignore_clock_latency``) with no hold check, because
+the tester changes it only with both clocks stopped, at least one shift
+period after the last rising edge and one before the next; the bound
+reaches every SE and clock-gate test-enable pin, the tiles' through the
+setup arcs of their views. The tile's flow constraints leave ``scan_en``
+free with three periods for setup (two for hold), so that placement does
+not treat it as a one-cycle signal and hold repair still sees the shift
+paths. At the top the case analysis on ``scan_en`` is lifted while the
+ports are buffered and while hold is repaired.
 
 Scan chains
 -----------
@@ -1262,7 +1269,8 @@ reference.
    * - ``scan_en``
      - none
      - held low
-     - held high
+     - at most 5,000 ps from the port to every SE and clock-gate
+       test-enable pin, the tiles' included, no hold check
 
 In ``func`` the setup paths through the tiles' scan pins are false. With
 ``scan_en`` low every scan flop selects D, so a tile's ``scan_in`` is

@@ -78,6 +78,7 @@ top_scan_19         tree stage               +10.4    0        +9.6      n/a    
 release_1_10 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     repeats tile_route_2
 release_1_10 top    sign-off (FAIL)          +32.1    0        +9.0      0 edges    75    149,857 um2 core, 55.0%
 top_ko_110          ECO route rounds 4, 5    n/a      n/a      n/a       n/a        0     keep-out at clock line ends
+release_1_11 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     shift +1,019.5 ps from scan_en
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -166,6 +167,10 @@ The records:
   sign-off (tile OPEN on its mutants, top FAIL on routing, LVS and slew), and the
   ECO route trial with keep-out obstructions at held clock wires' line
   ends (``top_ko_110``).
+* ``release_1_11.rst``: release 1.11, the tile signed off on the planned
+  cells and the ``scan_en`` bound of its ``shift`` mode, the top built
+  again after a constraint fix, and the hand-off of each mode's resolved
+  constraints.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).

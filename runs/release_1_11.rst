@@ -1,0 +1,96 @@
+Release 1.11
+============
+
+Release 1.11 is the flow of release 1.10 with obstructions over the
+end-of-line keep-out regions of held clock wires in the ECO's route
+(a5b0245), the specification's planned cells in the sign-off limits, the
+``scan_en`` bound in the ``shift`` mode of both levels, and the hand-off of
+each mode's constraints as sign-off resolves them.
+
+How it was built
+----------------
+
+A clean clone of 3c53353 with an empty build folder and an empty HOME ran
+``make -j2 signoff`` from 15:40 UTC on 27 December 2026, at the flow's
+fixed 8 threads a stage, on a 15-core machine (Xeon at 2.0 GHz, slower
+than release 1.10's), beside a local CI run of the same commit
+(``CI_CORES=6``, 8 of 8 passed, 1,505 s).
+
+The tile ran to its sign-off from that commit. Its files are the same at
+every later commit of this release, which changed the top's constraints,
+the top's flow, the hand-off and the documents only.
+
+The top's first build from 3c53353 was stopped in its detailed route: its
+flow constraints timed ``scan_en`` with a multicycle path of three periods
+whose hold was counted in ``core_clk`` periods, which put the hold check of
+the ``cfg_clk`` registers' SE pins one ``cfg_clk`` period after the launch
+(-1,398.7 ps at ``u_cfg_reset_sync.meta_q_reg/SE``); the tree stage's hold
+repair then inserted 2 buffers (release 1.10: 1,458) and the global route's
+none. An estimate on that build's aligned tree database (``4_1_align``)
+showed why a clocked bound on ``scan_en`` cannot hold at the top: its net
+is a chain of BUFx24 from the port (1,352 ps at SS to ``u_tile_4``), and
+the tile's view puts a setup arc of 1,171 ps on its ``scan_en`` pin, so
+half the shift period inside would have been missed by about 300 ps.
+13834ed bounds ``scan_en`` at the top instead by one shift period from its
+pin, and returns the top's flow to the functional constraints.
+
+The top was then built again in the same clone from its global placement
+(``3_1_place_gp``, the first stage that reads the constraints) at 13834ed,
+from 17:48 UTC, and from its ECO route on at b1fa037, which gives the ECO's
+detailed routes and the hold ECO stage 14 threads.
+
+Figures
+-------
+
+================================ =========================================
+stage                            figures
+================================ =========================================
+tile sign-off (``--record``)     OPEN on the control-logic mutants alone
+                                 (13 of 20); setup +26.8 ps (``func``,
+                                 SS), +1,019.5 ps (``shift``, SS, from
+                                 ``scan_en``), hold +3.2 ps (FF); 42,299
+                                 cells, 41,470 buffers and ties aside
+                                 (bar 42,000), 46,514 placed; 11,145 um2,
+                                 17.6 mW, 1,398 cycles a histogram
+top scan stitching               as release 1.10: chains 16 to 19 with
+                                 861, 863, 861 and 173 flops and 9, 3, 7
+                                 and 1 shift paths between two gates
+top tree-stage repair            1,458 hold buffers; setup +10.44 ps,
+                                 hold +9.60 ps (estimate), as release 1.10
+top global route with repair     476 repair buffers, 113 hold buffers;
+                                 setup +15.93 ps, hold -1.95 ps, as
+                                 release 1.10
+top detailed route               0 markers at the end; 647,701 um
+                                 (release 1.10: 647,704 um); 87 min
+top ECO repair                   as release 1.10: exit setup +17.64 ps,
+                                 hold +20.01 ps (estimate); 1,994 new or
+                                 resized cells, 3,919 nets touched, 585
+                                 clock nets' wires kept
+================================ =========================================
+
+Sign-off of vbs_tile
+--------------------
+
+``signoff run signoff/vbs_tile.toml --record``: **OPEN**, 25 passed; open:
+``mutants`` (13 of 20 control mutants caught, 65% against 70%; the seven
+survivors and their causes as in ``signoff/pending``). The size check
+passes at the planned cells: 41,470 cells, buffers and ties aside, against
+1.5 times 28,000. In the ``shift`` mode ``scan_en`` is the worst setup
+path, +1,019.5 ps at SS, +1,373.8 ps at TT and +1,561.0 ps at FF: its net
+inside the tile is a chain of 35 buffers, 1,362 ps from the pin to the last
+SE pin at SS. Every other figure as in release 1.5.
+
+Hand-off constraints
+--------------------
+
+On the release's routed tile, ``make handoff`` with the new SDC view wrote
+``vbs_tile_func_SS.sdc``, ``vbs_tile_func_TT.sdc`` and
+``vbs_tile_shift_FF.sdc`` (30 s each), and each read back in OpenSTA alone
+with the same slacks as the writing session and as sign-off's slack items
+(``func`` SS: setup +26.8 ps, hold +14.4 ps, inputs +157.3 ps and
++14.7 ps, outputs +160.2 ps and +88.2 ps) and the same reference pins as
+sign-off's own session (SS ``g_lane[1].u_model/bin_q[0][101]_reg/CLK``,
+214.1 ps after the pin). ``make handoff-sdc-fault`` made two bad inputs
+from the SS file, the input budgets 100 ps shorter and another register as
+the reference, and the check failed on each ("input_setup: 257.3 ps read
+alone, 157.3 ps in the writing session"; "reference pins differ").

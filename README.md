@@ -10,116 +10,36 @@ CFAR and sends one 64-bit result record per histogram. It is built for ASAP7 at
 
 ![vbs_top, routed, cells coloured by unit](runs/vbs_top_small.png)
 
-The design is **not signed off**. The last complete build of both levels
-is release 1.10 (`runs/release_1_10.rst`): one `make -j2 signoff` of a
-clean clone of 0ecf03f with an empty build folder (5 h 32 min), then
-`make handoff`. Its open items:
+The design is **not signed off**.
 
-- `vbs_tile` is OPEN on its control-logic mutant score alone: 13 of 20
-  caught against 70%. The seven survivors change no output under any
-  input that the feeder and result protocols allow (`tb/README.rst`,
-  Limits), so the tile's run and, through the level check, the top's stay
-  open.
-- `vbs_top` FAILs on `routing` (75 markers), `drc` (16 markers on the 320
-  windows run), `lvs` (one short among the routing markers) and
-  `electrical` (7 pins over the slew limit at SS, worst
-  `place10037/A` at 408.9 ps, 105 um of M2 behind a BUFx2 after the ECO
-  route's third round routed it again). 73 of the routing markers are those of
-  the ECO route's last check, each between a signal net and a held clock
-  net, 65 on M4: the router does not see the end-of-line and corner rules
-  that a held clock wire's own line ends set. The flow now puts an
-  obstruction over the end-of-line keep-out region of each held clock
-  wire's line end on M4 and M5 (a5b0245); on release 1.10's round-3
-  database the two rounds after its check left 7 and then 0 markers
-  between routed and held nets (trial `top_ko_110`). No release has
-  built it yet. The other 2 markers come from the hold ECO stage, which
-  holds the other nets as special wires. Slack (setup +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps
-  at FF), clocks, IR, power, bench and coverage pass.
-- Flat timing of both routed levels passes: setup +32.1 ps and hold
-  +13.7 ps at SS, hold +5.0 ps at FF.
-- The own clock report passes at SS and FF (release 1.8 missed at SS by
-  0.3 ps): `core_clk` registers +14.6 ps, `cfg_clk` registers +8.9 ps
-  and SRAM clock pins +3.6 ps from the tiles' register arrival at SS,
-  after the clock port buffers (d4af232). The scan flush, four-state,
-  utilization, channel, SLVT and port-register checks and the flat
-  accumulator loops at SS pass.
+- `vbs_tile` was signed off again in release 1.11 (`runs/release_1_11.rst`)
+  on the current limits and constraints: OPEN on its control-logic mutant
+  score alone, 13 of 20 caught against 70%. The seven survivors change no
+  output under any input that the feeder and result protocols allow
+  (`tb/README.rst`, Limits), so the tile's run and, through the level
+  check, the top's stay open. The size check passes at the planned cells
+  (41,470 against 42,000), and the `shift` mode times `scan_en` as a
+  clocked input (+1,019.5 ps at SS).
+- Release 1.11's top was still being built when this was written; the
+  record gives its stages so far. The last top signed off is release
+  1.10's (`runs/release_1_10.rst`, clean clone of 0ecf03f): FAIL on
+  `routing` (75 markers), `drc` (16 markers on the 320 windows run), `lvs`
+  (one short among the routing markers) and `electrical` (7 pins over the
+  slew limit at SS, worst `place10037/A` at 408.9 ps); slack (setup
+  +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps at FF), clocks, IR,
+  power, bench and coverage pass. 73 of its routing markers lay between a
+  signal net and a held clock net, where the router does not see the
+  end-of-line rules of the held wire's line ends; release 1.11 is the
+  first build with obstructions over those regions (a5b0245).
+- Flat timing of both routed levels of release 1.10 passes: setup
+  +32.1 ps and hold +13.7 ps at SS, hold +5.0 ps at FF. Its own clock
+  report, scan flush, four-state, utilization, channel, SLVT and
+  port-register checks and flat accumulator loops pass.
 
-What releases 1.9 and 1.10 changed, with the runs that showed it
-(`runs/top_clock_ports_19.rst`, `runs/release_1_10.rst`):
-
-- A BUFx12f beside each clock port whose net reaches a load over 20 um
-  away: `core_clk`'s port net had run 158 um unbuffered, which moved
-  `cfg_clk` +27 ps against the tiles at sign-off.
-- The top's scan chains take each clock gate's flops one after another:
-  20 shift paths between two gates where location order had 869; the tree
-  stage's hold buffers fell from 1,697 to 1,458.
-- The ECO's route holds the kept nets as obstructions and routes held
-  clock leaf nets that a check names again.
-
-Release 1.9 (`runs/release_1_9.rst`) was cut by the machine's shutdown
-during the top's detailed route.
-
-Release 1.8 (`runs/release_1_8.rst`) FAILed at the top on `routing` (86
-markers) and `drc` (69 corner-to-corner markers), both between nets that
-the ECO's route routed and nets that it held as special wires; its own
-clock report failed at SS by 0.3 ps (`cfg_clk`).
-
-What release 1.8 changed, with the runs that showed it
-(`runs/top_hold_cells_18.rst`):
-
-- Hold repair at the top inserts the HB4xp67 delay cell: 1,713 at the
-  tree stage where release 1.7 had 4,590 BUFx2, whose chains on the SRAM
-  write data had filled the bins beside `u_ingest`'s registers to 88%,
-  where the ECO's route could not clear a short. The ECO's route then
-  ended its first round at 0 markers.
-- Delay cells whose loads lie over 20 um away get a buffer beside them
-  (release 1.8's first pass: two drove 28.4 fF at 551 ps); no pin is over
-  the slew or capacitance limits at sign-off.
-- The ECO's route checks each clean round with every net regular and
-  routes the markers' nets again; since the checks stalled, the flow now
-  holds the kept nets as obstructions, which a trial on release 1.8's
-  database showed the router to respect (25 markers after a round against
-  86); no release has built that yet.
-
-Release 1.7 (`runs/release_1_7.rst`) did not reach the top's final
-database: its ECO route stalled around one short in `u_ingest`.
-
-Release 1.6 (`runs/release_1_6.rst`) FAILed at the top on routing and DRC
-(1,976 and 1,564 markers on the kept clock wires), hold at FF (-4.0 ps)
-and one pin slew, and its own clock report failed at SS on the SRAM pins
-(-30.7 ps).
-
-What release 1.6 settled: release 1.5's hold miss at
-`u_ingest.channel_q[2]` came from the ECO's hold repair, which timed an
-upsized driver's 35 fF net on the platform's slow placement wire, not from
-the clock wires (`runs/top_eco_16.rst`); the ECO now estimates changed nets
-on M6's wire. Flat timing now counts the port budgets from the registers
-that the top's own sign-off resolves, and agrees with it (release 1.5's
-levels: SS hold from -17.7 to +0.6 ps). The tree stage without mirroring
-repeated its trial exactly (global route +23.7 ps setup, -21.5 ps hold
-before the ECO, at 6 and at 8 threads).
-
-Release 1.5 is commit bff0c3f (tag `v1.5`, `runs/release_1_5.rst`), built
-by one `make signoff` from a clean checkout. There the top FAILed on hold at
-FF by 6.6 ps alone; routing, LVS, DRC and every pin slew passed.
-
-Release 1.3 is commit fa815c3 (tag `v1.3`, `runs/release_1_3.rst`). There
-the top FAILed on five pin slews, and flat timing missed hold by 2.5 ps at
-SS.
-
-Release 1.2 is commit be97a93 (tag `v1.2`, `runs/release_1_2.rst`). There
-the top FAILed on routing, LVS and DRC in tile 1's pair channel, on hold
-by 0.7 ps, the clock slew and two pin slews, and the register file had
-drifted away from its pins.
-
-Release 1.1 is commit af9846f (tag `v1.1`, `runs/release_1_1.rst`). There
-the top FAILed on routing and LVS at the keep-out's north-east corner and
-on port skew by 0.5 ps, and the own clock report failed at 109.4 ps.
-
-Release 1.0 is commit 9cb993b (tag `v1.0`, `runs/release_1_0.rst`). At
-that release `vbs_tile` was OPEN on the mutant score alone, and `vbs_top`
-FAILed on routing, DRC and LVS, setup (-82.0 ps), hold (-37.7 ps), slew and
-port skew (77.0 ps), all left by the ECO stage of that time.
+Each release has a record in `runs/` with what it changed and the runs
+that showed it, and `runs/README.rst` tables every run. Releases 1.0,
+1.1, 1.2, 1.3 and 1.5 were built from commits 9cb993b, af9846f, be97a93,
+fa815c3 and bff0c3f.
 
 The RTL is frozen at commit ee9455a (the RTL last changed in 1a093aa). One
 change has been made since: `vbs_top` links the tile scan chains to
@@ -133,9 +53,9 @@ synthesis.
 |---|---|---|---|
 | tile cycles per histogram (sustained workload) | at most 1,600 | 1,398 (tile bench), 1,514 (top bench) | `signoff run` of each level in `release_1_5`, bff0c3f |
 | block cycles per histogram | at most 230 | 183 | top bench `workload` in `release_1_5`, bff0c3f |
-| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +2,280 ps (shift) | `release_1_5`, bff0c3f (repeats `tile_route_2`) |
+| tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +1,019.5 ps (shift, from `scan_en`) | `release_1_11`, 3c53353 |
 | tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `release_1_5`, bff0c3f |
-| tile cells (synthesis) | at most 56,000, planned 42,000 | 42,299 | `release_1_5`, bff0c3f |
+| tile cells | about 28,000 (requirements); the sign-off size check allows 42,000 in the synthesized netlist, buffers and ties aside | 41,470 synthesized, buffers and ties aside (42,299 in all); 46,514 placed | `release_1_11`, 3c53353 |
 | tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `release_1_5`, bff0c3f |
 | tile utilization | 58% | 61.8% (cells and taps over the core) | `release_1_5`, bff0c3f |
 | tile static IR drop | at most 1% | 0.40% (2.8 mV) | `release_1_5`, bff0c3f |
@@ -226,8 +146,9 @@ misses. In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110` on release 1.10's round-3 database: round 4 left 7 markers between routed and held nets, none against a clock net, and round 5, which released both nets of each, left 0); no release has built it (`runs/release_1_10.rst`) |
+| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110` on release 1.10's round-3 database: round 4 left 7 markers between routed and held nets, none against a clock net, and round 5, which released both nets of each, left 0); release 1.11 is the first build with them (`runs/release_1_10.rst`, `runs/release_1_11.rst`) |
 | top DRC | at release 1.10, 16 markers on the 320 windows run, each at a routing marker: 14 of the ECO route's (M4.S.2, M5.S.2) and 2 of the hold ECO stage's (M2.S.6, M3.S.6); release 1.8 had 69 corner-to-corner markers |
 | top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Three are a tile's width of wire on M2 behind a BUFx2 or BUFx3: the ECO route's round 3 routed every signal net again on guides of a new global route, so nets that the ECO's repair had timed on their routed wires came back on other layers (`runs/release_1_10.rst`). No slew repair after the ECO's route exists yet |
 | hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
+| `scan_en` distribution | in the tile and at the top its net is a chain of buffers that repair built, not a tree: 1,362 ps from the tile's pin to its last SE pin at SS, and 1,352 ps from the top's pin to `u_tile_4` (estimate before the tree stage's repair, release 1.11). The tile times it as a clocked input (+1,019.5 ps at SS); at the top a clocked bound of half the shift period would miss by about 300 ps, so the top bounds it to one shift period from its pin with the clocks stopped, as the integration notes' Scan section asks of the tester |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
