@@ -83,14 +83,18 @@ SE pin at SS. Every other figure as in release 1.5.
 Hand-off constraints
 --------------------
 
-On the release's routed tile, ``make handoff`` with the new SDC view wrote
-``vbs_tile_func_SS.sdc``, ``vbs_tile_func_TT.sdc`` and
-``vbs_tile_shift_FF.sdc`` (30 s each), and each read back in OpenSTA alone
-with the same slacks as the writing session and as sign-off's slack items
-(``func`` SS: setup +26.8 ps, hold +14.4 ps, inputs +157.3 ps and
-+14.7 ps, outputs +160.2 ps and +88.2 ps) and the same reference pins as
-sign-off's own session (SS ``g_lane[1].u_model/bin_q[0][101]_reg/CLK``,
-214.1 ps after the pin). ``make handoff-sdc-fault`` made two bad inputs
+On the release's routed tile, ``make handoff`` at 688be5a wrote the six
+tile SDC files (``func`` and ``shift`` at SS, TT and FF; 9 min 23 s for
+them with their netlist and SPEF, at 2 threads beside the top's ECO
+route), and each read back in OpenSTA alone with the same slacks as the
+writing session and as sign-off's slack items (``func`` SS: setup
++26.8 ps, hold +14.4 ps, inputs +157.3 ps and +14.7 ps, outputs +160.2 ps
+and +88.2 ps) and the same reference pins as sign-off's own session. The
+reference register of ``core_clk`` and its clock arrival after the pin:
+``g_lane[1].u_model/bin_q[0][101]_reg/CLK`` 214.1 ps at SS,
+``g_lane[1].u_model/interp_pair_q[0][44]_reg/CLK`` 159.1 ps at TT and
+``u_cfar/stage3_shape[1]_reg/CLK`` 128.1 ps at FF, each at the mean of the
+tile's registers to 0.1 ps. ``make handoff-sdc-fault`` made two bad inputs
 from the SS file, the input budgets 100 ps shorter and another register as
 the reference, and the check failed on each ("input_setup: 257.3 ps read
 alone, 157.3 ps in the writing session"; "reference pins differ").
