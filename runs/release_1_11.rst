@@ -66,6 +66,32 @@ top ECO repair                   as release 1.10: exit setup +17.64 ps,
                                  hold +20.01 ps (estimate); 1,994 new or
                                  resized cells, 3,919 nets touched, 585
                                  clock nets' wires kept
+top ECO route round 1            every signal net routed again on its
+                                 guides (20,512), the 585 clock nets held
+                                 as obstructions with 2,601 end-of-line
+                                 keep-out obstructions at their line ends
+                                 on M4 and M5: 11,193 markers after the
+                                 first iteration, 34 at the end of the
+                                 thirtieth (17 shorts, 16 metal spacing,
+                                 1 end-of-line keep-out), each between a
+                                 signal net and an obstruction on M4,
+                                 along y 158.23 to 158.28 um and 221.83 to
+                                 221.88 um; 80 min at 14 threads
+top ECO route rounds 2 to 5      round 2 released the 68 held nets at
+                                 those markers (100 nets lost their
+                                 wires) and ended at 0 markers; the checks
+                                 with every net regular after rounds 2,
+                                 3, 4 and 5 kept 9, 5, 1 and **0** markers
+                                 between a routed and a held net (358,
+                                 352, 348 and 347 in all, the others
+                                 within one net or between two routed
+                                 nets), each round releasing the nets
+                                 that the check before named; none was a
+                                 full round. 14 clock leaf nets of SRAMs
+                                 were released around markers. Release
+                                 1.10's checks had kept 58 and then 73
+                                 markers, nearly all against clock nets,
+                                 and stopped
 ================================ =========================================
 
 Sign-off of vbs_tile
