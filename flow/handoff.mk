@@ -76,7 +76,8 @@ $(TILE_OUT)/vbs_tile_%.spef: $(HANDOFF_TILE)/6_final.odb flow/handoff.tcl
 
 # constraints: each mode at each corner as sign-off resolves it, with the reference
 # register of every port budget written out, then read back in OpenSTA alone; the typical
-# corner takes the slow corner's extraction, since the kit has one set of rules
+# corner takes the slow corner's extraction, since the kit has one set of rules, and both
+# levels read the kit's Liberty of all three corners from the tile's build, which unpacks them
 spef_corner = $(if $(filter TT,$(1)),SS,$(1))
 sdc_check = mkdir -p $(HANDOFF_LOG) && env KIT_LIB_DIR=$(1) CORNER=$(2) DESIGN=$(3) NETLIST=$(4) SPEF=$(5) SDC=$@ \
 	SIGNOFF_SDC=$(SIGNOFF_REPORTS)/$(3)/timing/$(6)/$(2)/effective.sdc $(7) \
@@ -125,9 +126,9 @@ $(TOP_OUT)/vbs_top_$(1)_$(2).sdc: $(HANDOFF_TOP)/6_final.odb $(TOP_OUT)/vbs_top_
 		$(TOP_OUT)/vbs_top.v $(HANDOFF_TILE)/abstract/vbs_tile_$(2).lib $(call mode_files,signoff/vbs_top.toml,$(1)) \
 		flow/handoff.tcl flow/handoff_sdc_check.tcl flow/handoff_slacks.tcl
 	$$(call handoff_run,VIEW=sdc MODE=$(1) CORNER=$(2) DESIGN=vbs_top DB=$$< SPEF=$$(word 2,$$^) \
-		SDC="$(call mode_files,signoff/vbs_top.toml,$(1))" KIT_LIB_DIR=$(HANDOFF_TOP)/lib \
+		SDC="$(call mode_files,signoff/vbs_top.toml,$(1))" KIT_LIB_DIR=$(HANDOFF_TILE)/lib \
 		MACRO_LIBS="$(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $$(word 4,$$^)",vbs_top_sdc_$(1)_$(2))
-	$$(call sdc_check,$(HANDOFF_TOP)/lib,$(2),vbs_top,$$(word 3,$$^),$$(word 2,$$^),$(1),\
+	$$(call sdc_check,$(HANDOFF_TILE)/lib,$(2),vbs_top,$$(word 3,$$^),$$(word 2,$$^),$(1),\
 		MACRO_LIBS="$(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $$(word 4,$$^)")
 endef
 $(foreach m,$(TOP_MODES),$(foreach c,$(SDC_CORNERS),$(eval $(call top_sdc,$(m),$(c)))))

@@ -92,7 +92,60 @@ top ECO route rounds 2 to 5      round 2 released the 68 held nets at
                                  1.10's checks had kept 58 and then 73
                                  markers, nearly all against clock nets,
                                  and stopped
+top Vt stage                     worst setup +12.3 ps on the routed
+                                 extraction, 0 cells swapped; port
+                                 registers within +30.1 ps (553,
+                                 ``core_clk``) and +12.6 ps (74,
+                                 ``cfg_clk``) of their mean
+top hold ECO stage               no endpoint under its 5 ps margin,
+                                 nothing changed, no route
 ================================ =========================================
+
+The top's stages from its global placement to its GDS took 237 min
+(17:48 to 21:45 UTC).
+
+Sign-off of vbs_top
+-------------------
+
+``signoff run signoff/vbs_top.toml -j 12 --record`` from 21:45 UTC, beside
+the own checks:
+
+============================== ============================================
+group                          result
+============================== ============================================
+routing                        FAIL: 3 markers, end-of-line keep-out on M3
+                               between ``clknet_leaf_58_u_collector.queue_clk``
+                               and ``u_ingest.data_south_q[137]`` at
+                               (290.30 to 290.32, 140.80) um; the flow's
+                               keep-out obstructions cover M4 and M5 only
+                               (release 1.10: 75 markers)
+lvs                            PASS (release 1.10: one short)
+electrical                     FAIL: 4 pins over the 320 ps slew limit at
+                               SS, ``_13869_/C`` 330.3 ps, ``_13868_/B``
+                               330.0 ps, ``_14001_/C`` 323.4 ps and
+                               ``_14000_/B`` 323.4 ps (release 1.10: 7,
+                               worst 408.9 ps); not yet analysed
+slack                          PASS (36 of 36): ``func`` setup +12.3 ps at
+                               SS (``s_axil_araddr[8]`` to
+                               ``u_regs.rdata_q[10]``), hold +8.6 ps at SS
+                               (``s_axis_tdata[53]`` to
+                               ``u_ingest.low_q[53]``), +13.5 ps at TT and
+                               +8.0 ps at FF (``s_axis_tdata[7]`` to
+                               ``u_ingest.data_south_q[135]``); ``shift``
+                               setup +782.7 ps at SS (``cfg_rst_n``'s
+                               bound); ``scan_en`` +2,253.2 ps at SS
+                               against its 5,000 ps bound (1,575.5 ps to
+                               ``u_tile_4``'s pin, whose view adds a
+                               1,171 ps setup arc), +2,763.8 ps at TT,
+                               +3,015.2 ps at FF
+clocks, ir, mutants, power,    PASS
+bench, coverage, equiv, rtl,
+gatesim, macros, crossings,
+grid, parasitics, corners,
+placement, structure, design,
+size, sdc, constrained,
+exceptions
+============================== ============================================
 
 Sign-off of vbs_tile
 --------------------
