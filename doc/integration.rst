@@ -11,10 +11,10 @@ SPAD die. The design and its derivations are in the Hallein-VBS
 specification, and the ports and registers in the Hallein-VBS interface
 specification.
 
-Neither level is signed off. The tile's sign-off run of release 1.11 is
-OPEN with one open item, the control-logic mutant score. The last top
-signed off is release 1.10's, which FAILs on routing, DRC, LVS and pin
-slew and is open on the tile's level; its timing, clocks, IR drop and
+Neither level is signed off. In release 1.11 the tile's sign-off run is
+OPEN with one open item, the control-logic mutant score, and the top's
+FAILs on three routing markers and four pin slews up to 330.3 ps at SS,
+and is open on the tile's level; its LVS, timing, clocks, IR drop and
 power pass. The README lists the open items.
 
 Hand-off views
@@ -86,10 +86,26 @@ stream ports and scan chains 0 to 18 are on ``core_clk``, and scan chain 19
 is on ``cfg_clk``.
 
 Inside the block the registers of both clocks are clocked late, at the
-tiles' register arrival. The port registers sit at a mean of 466.8 ps after
-the ``core_clk`` pin at SS (552 ``core_clk`` port registers; 488.6 ps for
-the ``cfg_clk`` ones after their pin, ``release_1_3``). The port
-budgets below count from that mean arrival, so the neighbours' clocks must be balanced to it.
+tiles' register arrival. The port budgets below count from a reference
+register of each clock, the one that sign-off finds nearest the mean clock
+arrival of the top's registers of that clock at each corner, so the
+neighbours' clocks must be balanced to it. In ``release_1_11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, after the clock pin
+     - FF, after the clock pin
+   * - ``core_clk``
+     - 447.0 ps (``u_result_stage_4.data_q[23]_reg``; mean 447.0 ps)
+     - 282.4 ps (``g_feeder[6].u_feeder.select_1_q[7]_reg``; mean 282.5 ps)
+   * - ``cfg_clk``
+     - 434.6 ps (``u_regs.write_data_q[17]_reg``; mean 437.5 ps)
+     - 272.3 ps (``u_regs.cfar_min_q[9]_reg``; mean 272.3 ps)
+
+The hand-off SDC of each mode and corner names these registers in its port
+budgets and gives their arrival in its header.
 
 In the ``shift`` mode both clock pins run the 200 MHz shift clock, aligned
 as in ``func``.

@@ -79,6 +79,7 @@ release_1_10 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges
 release_1_10 top    sign-off (FAIL)          +32.1    0        +9.0      0 edges    75    149,857 um2 core, 55.0%
 top_ko_110          ECO route rounds 4, 5    n/a      n/a      n/a       n/a        0     keep-out at clock line ends
 release_1_11 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     shift +1,019.5 ps from scan_en
+release_1_11 top    sign-off (FAIL)          +12.3    0        +8.0      0 edges    3     LVS and DRC pass; 4 pin slews
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:

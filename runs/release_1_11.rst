@@ -108,7 +108,11 @@ Sign-off of vbs_top
 -------------------
 
 ``signoff run signoff/vbs_top.toml -j 12 --record`` from 21:45 UTC, beside
-the own checks:
+the own checks: **FAIL**, 25 groups passed; failed: routing, electrical;
+open: levels (51 min 12 s; ``drc`` the last, 3,063 s). Figures: setup
++12.3 ps, hold +8.0 ps, 648,098 um of wire, 235.7 mW, 1,514 cycles a
+histogram, 183 for the block, IR drop 1.54%, 12,692 cells of the top's own
+logic (12,797 with buffers and ties, bar 18,000).
 
 ============================== ============================================
 group                          result
@@ -120,6 +124,8 @@ routing                        FAIL: 3 markers, end-of-line keep-out on M3
                                keep-out obstructions cover M4 and M5 only
                                (release 1.10: 75 markers)
 lvs                            PASS (release 1.10: one short)
+drc                            PASS on the 320 windows run (release
+                               1.10: 16 markers)
 electrical                     FAIL: 4 pins over the 320 ps slew limit at
                                SS, ``_13869_/C`` 330.3 ps, ``_13868_/B``
                                330.0 ps, ``_14001_/C`` 323.4 ps and
@@ -138,6 +144,7 @@ slack                          PASS (36 of 36): ``func`` setup +12.3 ps at
                                ``u_tile_4``'s pin, whose view adds a
                                1,171 ps setup arc), +2,763.8 ps at TT,
                                +3,015.2 ps at FF
+levels                         OPEN: the tile's run is OPEN
 clocks, ir, mutants, power,    PASS
 bench, coverage, equiv, rtl,
 gatesim, macros, crossings,

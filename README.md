@@ -20,17 +20,19 @@ The design is **not signed off**.
   check, the top's stay open. The size check passes at the planned cells
   (41,470 against 42,000), and the `shift` mode times `scan_en` as a
   clocked input (+1,019.5 ps at SS).
-- Release 1.11's top was still being built when this was written; the
-  record gives its stages so far. The last top signed off is release
-  1.10's (`runs/release_1_10.rst`, clean clone of 0ecf03f): FAIL on
-  `routing` (75 markers), `drc` (16 markers on the 320 windows run), `lvs`
-  (one short among the routing markers) and `electrical` (7 pins over the
-  slew limit at SS, worst `place10037/A` at 408.9 ps); slack (setup
-  +32.1 ps at SS, hold +13.7 ps at SS and +9.0 ps at FF), clocks, IR,
-  power, bench and coverage pass. 73 of its routing markers lay between a
-  signal net and a held clock net, where the router does not see the
-  end-of-line rules of the held wire's line ends; release 1.11 is the
-  first build with obstructions over those regions (a5b0245).
+- `vbs_top` of release 1.11 FAILs on `routing` (3 end-of-line keep-out
+  markers on M3 between `clknet_leaf_58_u_collector.queue_clk` and
+  `u_ingest.data_south_q[137]`) and `electrical` (4 pins over the 320 ps
+  slew limit at SS, worst `_13869_/C` at 330.3 ps), and is open on the
+  level check; LVS, DRC (320 windows), slack (setup +12.3 ps at SS, hold
+  +8.6 ps at SS and +8.0 ps at FF), clocks, IR (1.54%), power (235.7 mW),
+  bench, coverage and mutants pass. Its ECO route, the first with
+  obstructions over the end-of-line keep-out of held clock wires' line
+  ends on M4 and M5 (a5b0245), ended with no marker between a routed and
+  a held net; release 1.10 had failed on 75 routing markers, 16 DRC
+  markers and one short. The top was built again in the release's clone
+  from its global placement after a constraint fix (13834ed), the tile
+  kept (`runs/release_1_11.rst`).
 - Flat timing of both routed levels of release 1.10 passes: setup
   +32.1 ps and hold +13.7 ps at SS, hold +5.0 ps at FF. Its own clock
   report, scan flush, four-state, utilization, channel, SLVT and
@@ -64,20 +66,20 @@ synthesis.
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
 | SLVT share | at most 35% | 0.1% in the tile, 0.1% of the top's own cells (33 of 22,357), 0.1% in the block | `check-final` in `release_1_10`, 0ecf03f |
-| top setup and hold, routed | at least 0 | +32.1 ps (SS setup, `s_axis_tvalid` to `u_ingest.done_flags_q[1]`), +13.7 ps (SS hold), +14.3 ps (TT hold), +9.0 ps (FF hold, `u_ingest.data_south_q[190]` to the write data of `u_sram_6_0`) | `release_1_10`, 0ecf03f |
-| top port skew | at most 47.15 ps | within the limit (`clocks` PASS, 16 of 16); 37.0 ps (SS) at release 1.8 | `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
-| top clock slew | at most 60 ps | within the limit (`clocks` PASS); 37.2 ps at release 1.8 | `release_1_10`, 0ecf03f; `release_1_8`, b5f16f7 |
-| top slew | at most 320 ps | **7 pins over at SS** (worst `place10037/A` 408.9 ps, `hold16638/Y` 382.0 ps), 2 at TT, 1 at FF; not yet analysed | `release_1_10`, 0ecf03f |
+| top setup and hold, routed | at least 0 | +12.3 ps (SS setup, `s_axil_araddr[8]` to `u_regs.rdata_q[10]`), +8.6 ps (SS hold, `s_axis_tdata[53]` to `u_ingest.low_q[53]`), +13.5 ps (TT hold), +8.0 ps (FF hold, `s_axis_tdata[7]` to `u_ingest.data_south_q[135]`); `scan_en` +2,253.2 ps at SS against its 5,000 ps shift bound | `release_1_11`, 13834ed |
+| top port skew | at most 47.15 ps | within the limit (`clocks` PASS, 16 of 16); port registers within +30.1 ps (`core_clk`) and +12.6 ps (`cfg_clk`) of their mean in the Vt stage | `release_1_11`, 13834ed |
+| top clock slew | at most 60 ps | within the limit (`clocks` PASS) | `release_1_11`, 13834ed |
+| top slew | at most 320 ps | **4 pins over at SS**: `_13869_/C` 330.3 ps, `_13868_/B` 330.0 ps, `_14001_/C` 323.4 ps, `_14000_/B` 323.4 ps; not yet analysed | `release_1_11`, 13834ed |
 | top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_10`, 0ecf03f |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_10`, 0ecf03f |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +14.6 ps (spread 63.4 ps), `cfg_clk` registers +8.9 ps, SRAM clock pins +3.6 ps; at FF -2.7, -10.1 and +2.5 ps | `clock-report` in `release_1_10`, 0ecf03f |
 | accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_10`, 0ecf03f |
 | flat timing of both routed levels | at least 0 | +32.1 ps setup (SS), +13.7 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_10`, 0ecf03f |
-| top static IR drop | at most 2% | 1.54% (VSS), 1.36% (VDD) | `release_1_10`, 0ecf03f |
-| top DRC | clean | **16 markers on 320 of the 1,598 windows**: 12 M4.S.2 and 2 M5.S.2 at markers of the ECO route's check between signal nets and held clock nets, 1 M2.S.6 and 1 M3.S.6 at the hold ECO stage's two markers | `release_1_10`, 0ecf03f |
-| top routing and LVS | clean | **routing: 75 markers**, 73 of the ECO route's last check between signal nets and held clock nets (end-of-line keep-out and spacing, corner spacing; 65 on M4) and 2 of the hold ECO stage's check; **LVS: 1 short** among them (`clknet_2_3__leaf_u_ingest.north_clk` to `u_ingest.data_north_q[220]` on M4) | `release_1_10`, 0ecf03f |
-| block power (workload run, TT) | none | 235.8 mW | `release_1_10`, 0ecf03f |
+| top static IR drop | at most 2% | 1.54% | `release_1_11`, 13834ed |
+| top DRC | clean | clean on the 320 windows run | `release_1_11`, 13834ed |
+| top routing and LVS | clean | **routing: 3 markers**, end-of-line keep-out on M3 between `clknet_leaf_58_u_collector.queue_clk` and `u_ingest.data_south_q[137]` at (290.30, 140.80) um, where the flow's keep-out obstructions (M4 and M5) do not reach; LVS clean | `release_1_11`, 13834ed |
+| block power (workload run, TT) | none | 235.7 mW | `release_1_11`, 13834ed |
 | CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants) at 14 cores; 1,260 s (21 min) at 8 cores and 1,547 s (25 min 47 s) at 6 cores, each beside a release run | clean clones of 693800f (`CI_CORES=14`), 79c5f85 (`CI_CORES=8`) and 0ecf03f (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
@@ -146,9 +148,9 @@ misses. In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing and LVS | at release 1.10, 75 routing markers and one short: 73 from the ECO route's last check, each between a signal net and a clock net held as obstructions, whose own line ends set end-of-line and corner rules that the router does not see; the ECO route stopped after round 3, whose check (73) kept more than round 1's (58). The flow now adds obstructions over the end-of-line keep-out regions of held clock wires' line ends on M4 and M5 (trial `top_ko_110` on release 1.10's round-3 database: round 4 left 7 markers between routed and held nets, none against a clock net, and round 5, which released both nets of each, left 0); release 1.11 is the first build with them (`runs/release_1_10.rst`, `runs/release_1_11.rst`) |
-| top DRC | at release 1.10, 16 markers on the 320 windows run, each at a routing marker: 14 of the ECO route's (M4.S.2, M5.S.2) and 2 of the hold ECO stage's (M2.S.6, M3.S.6); release 1.8 had 69 corner-to-corner markers |
-| top slew | 7 pins over 320 ps at SS on release 1.10 (worst `place10037/A` 408.9 ps, a delay cell's output `hold16638/Y` 382.0 ps); release 1.8 had none. Three are a tile's width of wire on M2 behind a BUFx2 or BUFx3: the ECO route's round 3 routed every signal net again on guides of a new global route, so nets that the ECO's repair had timed on their routed wires came back on other layers (`runs/release_1_10.rst`). No slew repair after the ECO's route exists yet |
-| hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.10 it routed 4 nets and its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
+| top routing and LVS | at release 1.11, 3 routing markers (end-of-line keep-out on M3, signal net against a clock leaf net) and LVS clean; its ECO route with keep-out obstructions on M4 and M5 routed in 5 rounds, and its last check kept no marker between a routed and a held net (release 1.10: 75 markers, one short). The keep-out obstructions do not cover M3 (`runs/release_1_11.rst`) |
+| top DRC | clean at release 1.11 on the 320 windows run (release 1.10: 16 markers) |
+| top slew | 4 pins over 320 ps at SS on release 1.11, up to 330.3 ps (release 1.10: 7, up to 408.9 ps); the ECO route ran no full round this time; the nets are not yet analysed, and no slew repair after the ECO's route exists |
+| hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.11 no endpoint was under its margin and it changed nothing; at release 1.10 its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
 | `scan_en` distribution | in the tile and at the top its net is a chain of buffers that repair built, not a tree: 1,362 ps from the tile's pin to its last SE pin at SS, and 1,352 ps from the top's pin to `u_tile_4` (estimate before the tree stage's repair, release 1.11). The tile times it as a clocked input (+1,019.5 ps at SS); at the top a clocked bound of half the shift period would miss by about 300 ps, so the top bounds it to one shift period from its pin with the clocks stopped, as the integration notes' Scan section asks of the tester |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
