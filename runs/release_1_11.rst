@@ -184,3 +184,33 @@ tile's registers to 0.1 ps. ``make handoff-sdc-fault`` made two bad inputs
 from the SS file, the input budgets 100 ps shorter and another register as
 the reference, and the check failed on each ("input_setup: 257.3 ps read
 alone, 157.3 ps in the writing session"; "reference pins differ").
+
+Own checks
+----------
+
+==================== ========================================================
+check                result
+==================== ========================================================
+clock report         PASS: against the tiles' register arrival, at SS
+                     ``core_clk`` registers +10.5 ps, ``cfg_clk`` registers
+                     +0.2 ps, SRAM clock pins -0.9 ps; at FF -5.0, -16.1
+                     and -0.4 ps
+scan flush           PASS: 20 chains, 56,550 flops, 3,482 shift cycles on
+                     the final netlists (751 s); the tile alone 4 chains,
+                     6,724 flops
+four-state           PASS on the final netlists
+check-final          PASS: channels hold only repeaters, taps and fill;
+                     SLVT 0.1% (523 of 394,467 logic cells of the block);
+                     port registers within their bounds
+flat accumulators    PASS: 40 loops, single cycle, no exception; at SS
+                     setup +43.1 ps, hold +83.9 ps; at FF hold +38.8 ps
+==================== ========================================================
+
+The flat timing of both levels was still running when this record was
+written.
+
+The top's six hand-off SDC files (``func`` and ``shift`` at SS, TT and FF)
+read back in OpenSTA alone with the writing session's slacks, which are
+sign-off's (``func`` SS: setup +12.3 ps, hold +8.6 ps, outputs +62.2 ps
+and +158.8 ps), and with the reference pins of sign-off's sessions; the
+references and their arrival are in the integration notes (Clocks).
