@@ -58,6 +58,7 @@ synthesis.
 | tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +1,019.5 ps (shift, from `scan_en`) | `release_1_11`, 3c53353 |
 | tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `release_1_5`, bff0c3f |
 | tile cells | about 28,000 (requirements); the sign-off size check allows 42,000 in the synthesized netlist, buffers and ties aside | 41,470 synthesized, buffers and ties aside (42,299 in all); 46,514 placed | `release_1_11`, 3c53353 |
+| block cells placed | about 236,000 (requirements) | 394,467 logic cells, fill and taps aside: 8 tiles of 46,514 and the top's own 22,355; the top's synthesized logic 12,692 cells, buffers and ties aside, against its 12,000 planned (sign-off bar 18,000) | `check-final` and `signoff run` in `release_1_11`, 13834ed |
 | tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `release_1_5`, bff0c3f |
 | tile utilization | 58% | 61.8% (cells and taps over the core) | `release_1_5`, bff0c3f |
 | tile static IR drop | at most 1% | 0.40% (2.8 mV) | `release_1_5`, bff0c3f |
