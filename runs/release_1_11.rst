@@ -130,7 +130,11 @@ electrical                     FAIL: 4 pins over the 320 ps slew limit at
                                SS, ``_13869_/C`` 330.3 ps, ``_13868_/B``
                                330.0 ps, ``_14001_/C`` 323.4 ps and
                                ``_14000_/B`` 323.4 ps (release 1.10: 7,
-                               worst 408.9 ps); not yet analysed
+                               worst 408.9 ps): the two loads each of
+                               ``net8729`` and ``net8800``, each driven
+                               by a BUFx10 repeater (``wire8729``,
+                               ``wire8800``) over 162.5 and 163.6 um of
+                               height, 175.5 and 175.1 um of wire
 slack                          PASS (36 of 36): ``func`` setup +12.3 ps at
                                SS (``s_axil_araddr[8]`` to
                                ``u_regs.rdata_q[10]``), hold +8.6 ps at SS
