@@ -151,7 +151,7 @@ misses. In short:
 | levels | the top stays open while the tile's run is open |
 | top routing and LVS | at release 1.11, 3 routing markers (end-of-line keep-out on M3, signal net against a clock leaf net) and LVS clean; its ECO route with keep-out obstructions on M4 and M5 routed in 5 rounds, and its last check kept no marker between a routed and a held net (release 1.10: 75 markers, one short). The keep-out obstructions do not cover M3 (`runs/release_1_11.rst`) |
 | top DRC | clean at release 1.11 on the 320 windows run (release 1.10: 16 markers) |
-| top slew | 4 pins over 320 ps at SS on release 1.11, up to 330.3 ps (release 1.10: 7, up to 408.9 ps); the ECO route ran no full round this time; the four pins are the loads of two repeater nets (`wire8729`, `wire8800`, BUFx10) of 175 um over 163 um of height, which the repair's wire-length limit left whole; no slew repair after the ECO's route exists |
+| top slew | 4 pins over 320 ps at SS on release 1.11, up to 330.3 ps (release 1.10: 7, up to 408.9 ps); the ECO route ran no full round this time; the four pins are the loads of two repeater nets (`wire8729`, `wire8800`, BUFx10) of 175 um over 163 um of height; no slew repair after the ECO's route exists |
 | hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.11 no endpoint was under its margin and it changed nothing; at release 1.10 its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
 | `scan_en` distribution | in the tile and at the top its net is a chain of buffers that repair built, not a tree: 1,362 ps from the tile's pin to its last SE pin at SS, and 1,352 ps from the top's pin to `u_tile_4` (estimate before the tree stage's repair, release 1.11). The tile times it as a clocked input (+1,019.5 ps at SS); at the top a clocked bound of half the shift period would miss by about 300 ps, so the top bounds it to one shift period from its pin with the clocks stopped, as the integration notes' Scan section asks of the tester |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
