@@ -213,6 +213,10 @@ flat accumulators    PASS: 40 loops, single cycle, no exception; at SS
 The flat timing of both levels was still running when this record was
 written.
 
+``make handoff RUN_NAME=release_1_11`` at 4f9aed8, pointed at the release's
+build folders, wrote the 28 hand-off files of both levels with their
+checksums into ``MANIFEST.txt`` (59 s for the views not yet written).
+
 The top's six hand-off SDC files (``func`` and ``shift`` at SS, TT and FF)
 read back in OpenSTA alone with the writing session's slacks, which are
 sign-off's (``func`` SS: setup +12.3 ps, hold +8.6 ps, outputs +62.2 ps
