@@ -210,8 +210,10 @@ flat accumulators    PASS: 40 loops, single cycle, no exception; at SS
                      setup +43.1 ps, hold +83.9 ps; at FF hold +38.8 ps
 ==================== ========================================================
 
-The flat timing of both levels was still running when this record was
-written.
+Flat timing of both routed levels (``make flat-timing``, 14 min 28 s):
+PASS, at SS setup +12.3 ps and hold +8.6 ps, at FF hold +5.0 ps; every
+group (accumulator, feeder, result, control, boundary) without a failing
+endpoint, the port budgets counted from the top's sign-off references.
 
 ``make handoff RUN_NAME=release_1_11`` at 4f9aed8, pointed at the release's
 build folders, wrote the 28 hand-off files of both levels with their

@@ -33,8 +33,8 @@ The design is **not signed off**.
   markers and one short. The top was built again in the release's clone
   from its global placement after a constraint fix (13834ed), the tile
   kept (`runs/release_1_11.rst`).
-- Flat timing of both routed levels of release 1.10 passes: setup
-  +32.1 ps and hold +13.7 ps at SS, hold +5.0 ps at FF. Its own clock
+- Flat timing of both routed levels of release 1.11 passes: setup
+  +12.3 ps and hold +8.6 ps at SS, hold +5.0 ps at FF. Its own clock
   report, scan flush, four-state, utilization, channel, SLVT and
   port-register checks and flat accumulator loops pass.
 
@@ -76,7 +76,7 @@ synthesis.
 | top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_10`, 0ecf03f |
 | top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +14.6 ps (spread 63.4 ps), `cfg_clk` registers +8.9 ps, SRAM clock pins +3.6 ps; at FF -2.7, -10.1 and +2.5 ps | `clock-report` in `release_1_10`, 0ecf03f |
 | accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_10`, 0ecf03f |
-| flat timing of both routed levels | at least 0 | +32.1 ps setup (SS), +13.7 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_10`, 0ecf03f |
+| flat timing of both routed levels | at least 0 | +12.3 ps setup (SS), +8.6 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_11`, 13834ed |
 | top static IR drop | at most 2% | 1.54% | `release_1_11`, 13834ed |
 | top DRC | clean | clean on the 320 windows run | `release_1_11`, 13834ed |
 | top routing and LVS | clean | **routing: 3 markers**, end-of-line keep-out on M3 between `clknet_leaf_58_u_collector.queue_clk` and `u_ingest.data_south_q[137]` at (290.30, 140.80) um, where the flow's keep-out obstructions (M4 and M5) do not reach; LVS clean | `release_1_11`, 13834ed |
