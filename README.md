@@ -66,16 +66,16 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_5`, bff0c3f |
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
-| SLVT share | at most 35% | 0.1% in the tile, 0.1% of the top's own cells (33 of 22,357), 0.1% in the block | `check-final` in `release_1_10`, 0ecf03f |
+| SLVT share | at most 35% | 0.1% in the tile (63 of 46,514), 0.1% of the top's own cells (19 of 22,355), 0.1% in the block (523 of 394,467) | `check-final` in `release_1_11`, 13834ed |
 | top setup and hold, routed | at least 0 | +12.3 ps (SS setup, `s_axil_araddr[8]` to `u_regs.rdata_q[10]`), +8.6 ps (SS hold, `s_axis_tdata[53]` to `u_ingest.low_q[53]`), +13.5 ps (TT hold), +8.0 ps (FF hold, `s_axis_tdata[7]` to `u_ingest.data_south_q[135]`); `scan_en` +2,253.2 ps at SS against its 5,000 ps shift bound | `release_1_11`, 13834ed |
 | top port skew | at most 47.15 ps | within the limit (`clocks` PASS, 16 of 16); port registers within +30.1 ps (`core_clk`) and +12.6 ps (`cfg_clk`) of their mean in the Vt stage | `release_1_11`, 13834ed |
 | top clock slew | at most 60 ps | within the limit (`clocks` PASS) | `release_1_11`, 13834ed |
 | top slew | at most 320 ps | **4 pins over at SS**: `_13869_/C` 330.3 ps, `_13868_/B` 330.0 ps, `_14001_/C` 323.4 ps, `_14000_/B` 323.4 ps: the loads of two repeater nets, each a BUFx10 driving 175 um of wire over 163 um of height to two gates | `release_1_11`, 13834ed |
-| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_10`, 0ecf03f |
+| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_11`, 13834ed |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_10`, 0ecf03f |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +14.6 ps (spread 63.4 ps), `cfg_clk` registers +8.9 ps, SRAM clock pins +3.6 ps; at FF -2.7, -10.1 and +2.5 ps | `clock-report` in `release_1_10`, 0ecf03f |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_10`, 0ecf03f |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_11`, 13834ed |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +10.5 ps (spread 65.2 ps), `cfg_clk` registers +0.2 ps, SRAM clock pins -0.9 ps; at FF -5.0, -16.1 and -0.4 ps | `clock-report` in `release_1_11`, 13834ed |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_11`, 13834ed |
 | flat timing of both routed levels | at least 0 | +12.3 ps setup (SS), +8.6 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_11`, 13834ed |
 | top static IR drop | at most 2% | 1.54% | `release_1_11`, 13834ed |
 | top DRC | clean | clean on the 320 windows run | `release_1_11`, 13834ed |
