@@ -81,7 +81,7 @@ synthesis.
 | top DRC | clean | clean on the 320 windows run | `release_1_11`, 13834ed |
 | top routing and LVS | clean | **routing: 3 markers**, end-of-line keep-out on M3 between `clknet_leaf_58_u_collector.queue_clk` and `u_ingest.data_south_q[137]` at (290.30, 140.80) um, where the flow's keep-out obstructions (M4 and M5) do not reach; LVS clean | `release_1_11`, 13834ed |
 | block power (workload run, TT) | none | 235.7 mW | `release_1_11`, 13834ed |
-| CI run time | about 20 minutes | 682 s (11 min 22 s in all; longest lane, top mutants) at 14 cores; 1,260 s (21 min) at 8 cores and 1,547 s (25 min 47 s) at 6 cores, each beside a release run | clean clones of 693800f (`CI_CORES=14`), 79c5f85 (`CI_CORES=8`) and 0ecf03f (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each; the landing CI of aa0a17a took 684 s |
+| CI run time | about 20 minutes | 682 s (11 min 22 s; longest lane, top mutants) at 14 cores; 1,125 s (18 min 45 s) at 10 cores and 1,530 s (25 min 30 s) at 6 cores, each beside release runs | clean clones of 693800f (`CI_CORES=14`), 7e9a4c3 (`CI_CORES=10`) and 13834ed (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
