@@ -122,16 +122,16 @@ Counters are 32 bits and wrap. The counters and sticky bits are kept on
 core_clk and are reset by a core reset and by CLEAR, never by a cfg reset.
 The settings are reset by a cfg reset only.
 
-Every counter and sticky bit takes its event on the second core_clk edge
-after the handshake that it counts, and all the counters and bits of one
-event take it on the same edge. ``HIST_COUNT``, ``SHORT_COUNT``,
-``LONG_COUNT`` and ``STATUS`` bits 0 and 1 count at the accepted ``tlast``
-beat of a packet on ``s_axis``; ``RESULT_COUNT``, ``ABORT_COUNT`` and
+Every counter and sticky bit takes its event on the core_clk edge after
+the one on which the handshake that it counts is accepted, and all the
+counters and bits of one event take it on the same edge.
+``HIST_COUNT``, ``SHORT_COUNT``, ``LONG_COUNT`` and ``STATUS`` bits 0 and
+1 count at the accepted ``tlast`` beat of a packet on ``s_axis``; ``RESULT_COUNT``, ``ABORT_COUNT`` and
 ``STATUS`` bit 2 count at the accepted beat 3 of a record on ``m_axis``. A
 read returns the value held just before the cfg_clk edge on which
-``ARADDR`` was accepted, so a read accepted on the third core_clk edge
-after the handshake or later sees the event, and one accepted earlier does
-not.
+``ARADDR`` was accepted, so a read accepted two or more core_clk edges
+after the handshake sees the event, and one accepted on the handshake's
+edge or the next does not.
 
 ``STATUS`` bit 8 is any tile's ``ctl_busy``, read live. Results that have
 left the tiles and wait for ``m_axis`` do not set it, so it can read 0
