@@ -1,6 +1,7 @@
-# hold ECO on the routed top after the Vt stage: the endpoints that the ECO's route left under
-# HOLD_FIX_MARGIN_PS get hold buffers, and only the nets that changed are routed; every other
-# net, clock and signal, is held with the wires that it was timed with (flow/route_again.tcl).
+# slew and hold ECO on the routed top after the Vt stage: the load pins that the ECO's route
+# left over SLEW_FIX_PS get a buffer or a larger driver, the endpoints under HOLD_FIX_MARGIN_PS
+# get hold buffers, and only the nets that changed are routed; every other net, clock and
+# signal, is held with the wires that it was timed with (flow/route_again.tcl).
 # The ECO stage before it routes every signal net again after its own hold repair, and its
 # estimate does not survive that route: on release 1.6's database a repair to +10.0 ps at FF
 # ended at -5.0 ps, and with a 20 ps margin (trial top_eco_17) at +0.4 ps. Here the repair
@@ -62,6 +63,147 @@ foreach net [$block getNets] {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# Slew on this extraction. The ECO stage buffers long nets on the extraction before its
+# route, and that route lays every signal net anew: on release 1.11 net8729 (a BUFx10 at the
+# north edge driving an AND2 and an AND3 163 um below it, 5.7 um apart) had read under the
+# ECO stage's 250 ps rule for far loads and came out at 330.3 ps at SS, over the 320 ps limit.
+# Here the wires are final. Each load pin over SLEW_FIX_PS at any corner gets a remedy:
+# loads of one net farther than 30 um from its driver get a BUFx12f halfway to them, which
+# drives them alone (loads within 30 um of each other share one); a slow load next to its
+# driver has the driver upsized, for a buffer or inverter. A pin that neither remedy serves
+# is reported. The new nets are estimated on M6's wire like the hold repair's below, and
+# routed with the hold buffers.
+proc timer_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "hold: pin $name is not found by the timer"
+    }
+    return $pin
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+set dbu [$block getDbUnitsPerMicron]
+set_max_transition $::env(SLEW_FIX_PS) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+# the far slow loads of each net: net name -> {{pin x y slew} ...}
+set slow_loads [dict create]
+set upsize [dict create]
+set unserved {}
+foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+        error "hold: slew report line not understood: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "hold: slew report names $pin_name, which is not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        lappend unserved "$pin_name $slew (a port)"
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        lappend unserved "$pin_name $slew (no signal net of cells alone)"
+        continue
+    }
+    set drivers_of_net {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend drivers_of_net $other }
+    }
+    if {[llength $drivers_of_net] != 1} {
+        lappend unserved "$pin_name $slew ([llength $drivers_of_net] drivers)"
+        continue
+    }
+    set driver [lindex $drivers_of_net 0]
+    lassign [iterm_xy $driver] dx dy
+    lassign [iterm_xy $iterm] x y
+    set ref [[[$driver getInst] getMaster] getName]
+    if {$iterm ne $driver && abs($x - $dx) + abs($y - $dy) > 30 * $dbu} {
+        dict lappend slow_loads [$net getName] [list $iterm $x $y $slew]
+    } elseif {[string match BUF* $ref] && $ref ne "BUFx12f_ASAP7_75t_L"} {
+        dict set upsize [[$driver getInst] getName] BUFx12f_ASAP7_75t_L
+    } elseif {[regexp {^INVx[0-9]+_} $ref] && $ref ne "INVx13_ASAP7_75t_L"} {
+        dict set upsize [[$driver getInst] getName] INVx13_ASAP7_75t_L
+    } else {
+        lappend unserved "$pin_name $slew (driver $ref)"
+    }
+}
+set slew_split 0
+dict for {net_name loads} $slow_loads {
+    set net [$block findNet $net_name]
+    set driver {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    lassign [iterm_xy $driver] dx dy
+    set groups {}
+    foreach load $loads {
+        lassign $load iterm x y slew
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy pins slews
+            if {abs($x - $gx) + abs($y - $gy) < 30 * $dbu} {
+                lset groups $index [list $gx $gy [linsert $pins end $iterm] [linsert $slews end $slew]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list $iterm] [list $slew]]
+        }
+    }
+    foreach group $groups {
+        lassign $group x y pins slews
+        # the other loads of the net that lie within 30 um of the group go with it
+        foreach other [$net getITerms] {
+            if {$other eq $driver || [lsearch -exact $pins $other] >= 0} continue
+            lassign [iterm_xy $other] ox oy
+            if {abs($ox - $x) + abs($oy - $y) < 30 * $dbu} {
+                lappend pins $other
+            }
+        }
+        set timer_pins [lmap pin $pins {timer_pin $pin}]
+        set mx [expr {($dx + $x) / 2.0 / $dbu}]
+        set my [expr {($dy + $y) / 2.0 / $dbu}]
+        set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name \
+                          -load_pins $timer_pins -location [list $mx $my] -buffer_name eco_slew_$slew_split]
+        if {$inserted eq "" || [sta::sta_to_db_inst $inserted] eq "NULL"} {
+            error "hold: the buffer for slow loads of $net_name was not inserted"
+        }
+        puts [format "hold: %s: %d loads %.1f um from its driver, up to %.1f ps, buffer at (%.1f, %.1f) um" \
+                  $net_name [llength $pins] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] \
+                  [tcl::mathfunc::max {*}$slews] $mx $my]
+        incr slew_split
+    }
+}
+dict for {name master} $upsize {
+    replace_cell [get_cells $name] $master
+    puts "hold: $name upsized to $master for a slow load beside it"
+}
+puts "hold: $slew_split groups of slow loads buffered, [dict size $upsize] drivers upsized (loads over $::env(SLEW_FIX_PS) ps)"
+foreach item $unserved {
+    puts "hold: WARNING: slow pin without a remedy: $item"
+}
+
 set margin $::env(HOLD_FIX_MARGIN_PS)
 # The buffers, not the delay cells of the earlier stages' hold repair (flow/libs.tcl): this
 # stage inserts a few cells for misses of a few ps, and on release 1.8's database the ECO's

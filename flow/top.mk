@@ -104,11 +104,14 @@ runs/vbs_top_place.png: $(TOP_BUILD)/3_3_place.odb flow/picture_top.tcl
 # M4 and M5 (the technology's LEF58_EOLKEEPOUT: eol width 0.025, extensions 0.048 backward,
 # 0.02425 to the side, 0.048 forward); trial top_ko_110 on release 1.10's round-3 database:
 # round 4's check kept 7 markers between routed and held nets, none against a clock net, where
-# round 3 without them had kept 73, each against a clock net, and round 5's check kept 0
+# round 3 without them had kept 73, each against a clock net, and round 5's check kept 0;
+# on M3 too (eol width 0.025, extensions 0 backward, 0.0125 to the side, 0.031 forward): release
+# 1.11's sign-off found 3 end-of-line keep-out markers on M3 between a signal via and the line
+# end of clknet_leaf_58_u_collector.queue_clk on the same track
 TOP_BACKEND_ENV = $(TOP_ENV) CORNERS="SS FF" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 LAYER_ADJUSTMENT=0.25 \
 	LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" CONGESTION_ITERATIONS=40 ALLOW_CONGESTION=1 GRT_HOLD_REPAIR=1 \
 	DETAILED_ROUTE_END_ITER=30 ECO_FIRST_ROUTE_ITER=30 GRT_SLEW_MARGIN=20 HOLD_SETUP_MARGIN_PS=15 INPUT_HOLD_MARGIN_PS=15 \
-	ECO_HOLD_AS=obstruction ECO_KEEPOUT="M4 0.025 0.048 0.02425 0.048 M5 0.025 0.048 0.02425 0.048"
+	ECO_HOLD_AS=obstruction ECO_KEEPOUT="M3 0.025 0.0 0.0125 0.031 M4 0.025 0.048 0.02425 0.048 M5 0.025 0.048 0.02425 0.048"
 TOP_TILE_FINAL := $(TILE_ABSTRACT)/vbs_tile_SS.lib $(TILE_ABSTRACT)/vbs_tile_FF.lib $(TILE_ABSTRACT)/vbs_tile.lef
 
 .PHONY: cts-top route-top final-top
@@ -157,14 +160,15 @@ $(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_5_vt_in.spef flow/eco_vt_top.tcl flow/po
 	$(call top_run,$(TOP_BACKEND_ENV) VT_INPUT=5_4_eco VT_STEP=swap VT_SETUP_MARGIN_PS=10 PORT_TRIM_PS=40 \
 		openroad -no_init -exit flow/eco_vt_top.tcl,5_5_vt)
 
-# the hold endpoints that the ECO's route left under 5 ps get hold buffers on the routed
-# database's own extraction, and only their nets are routed, every other wire held
+# the load pins that the ECO's route left over 300 ps of slew get a buffer or a larger driver,
+# and the hold endpoints under 5 ps get hold buffers, on the routed database's own extraction;
+# only their nets are routed, every other wire held
 $(TOP_BUILD)/5_6_hold_in.spef: $(TOP_BUILD)/5_5_vt.odb flow/eco_hold_top.tcl
 	$(call top_run,$(TOP_BACKEND_ENV) HOLD_INPUT=5_5_vt HOLD_STEP=extract openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold_extract)
 
 $(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_6_hold_in.spef flow/eco_hold_top.tcl flow/route_again.tcl flow/macro_libs.tcl \
 		flow/eco_route_check.tcl
-	$(call top_run,$(TOP_BACKEND_ENV) THREADS=$(TOP_ECO_THREADS) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 \
+	$(call top_run,$(TOP_BACKEND_ENV) THREADS=$(TOP_ECO_THREADS) HOLD_INPUT=5_5_vt HOLD_STEP=repair HOLD_FIX_MARGIN_PS=5 SLEW_FIX_PS=300 \
 		openroad -no_init -exit flow/eco_hold_top.tcl,5_6_hold)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_hold.odb flow/final.tcl
