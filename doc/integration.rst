@@ -11,11 +11,11 @@ SPAD die. The design and its derivations are in the Hallein-VBS
 specification, and the ports and registers in the Hallein-VBS interface
 specification.
 
-Neither level is signed off. In release 1.11 the tile's sign-off run is
+Neither level is signed off. The tile's sign-off run (release 1.11) is
 OPEN with one open item, the control-logic mutant score, and the top's
-FAILs on three routing markers and four pin slews up to 330.3 ps at SS,
-and is open on the tile's level; its LVS, timing, clocks, IR drop and
-power pass. The README lists the open items.
+(release 1.12) is OPEN on the tile's level alone; its routing, LVS, DRC,
+timing, slew, clocks, IR drop and power pass. The README lists the open
+items.
 
 Hand-off views
 --------------
@@ -89,7 +89,7 @@ Inside the block the registers of both clocks are clocked late, at the
 tiles' register arrival. The port budgets below count from a reference
 register of each clock, the one that sign-off finds nearest the mean clock
 arrival of the top's registers of that clock at each corner, so the
-neighbours' clocks must be balanced to it. In ``release_1_11``:
+neighbours' clocks must be balanced to it. In ``release_1_12``:
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +98,11 @@ neighbours' clocks must be balanced to it. In ``release_1_11``:
      - SS, after the clock pin
      - FF, after the clock pin
    * - ``core_clk``
-     - 447.0 ps (``u_result_stage_4.data_q[23]_reg``; mean 447.0 ps)
-     - 282.4 ps (``g_feeder[6].u_feeder.select_1_q[7]_reg``; mean 282.5 ps)
+     - 446.4 ps (``u_settings.k_max_q[3]_reg``; mean 446.4 ps)
+     - 282.1 ps (``u_ingest.low_q[32]_reg``; mean 282.1 ps)
    * - ``cfg_clk``
-     - 434.6 ps (``u_regs.write_data_q[17]_reg``; mean 437.5 ps)
-     - 272.3 ps (``u_regs.cfar_min_q[9]_reg``; mean 272.3 ps)
+     - 439.8 ps (``u_regs.k_min_q[15]_reg``; mean 436.6 ps)
+     - 271.8 ps (``u_regs.cfar_min_q[10]_reg``; mean 271.8 ps)
 
 The hand-off SDC of each mode and corner names these registers in its port
 budgets and gives their arrival in its header.

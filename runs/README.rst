@@ -80,6 +80,7 @@ release_1_10 top    sign-off (FAIL)          +32.1    0        +9.0      0 edges
 top_ko_110          ECO route rounds 4, 5    n/a      n/a      n/a       n/a        0     keep-out at clock line ends
 release_1_11 tile   sign-off (OPEN)          +26.8    0        +3.2      0 edges    0     shift +1,019.5 ps from scan_en
 release_1_11 top    sign-off (FAIL)          +12.3    0        +8.0      0 edges    3     LVS and DRC pass; 4 pin slews
+release_1_12 top    sign-off (OPEN)          +23.6    0        +7.0      0 edges    0     M3 keep-out, slew remedy; levels open
 =================== ======================== ======== ======== ========= ========== ===== =====================
 
 The records:
@@ -172,6 +173,9 @@ The records:
   cells and the ``scan_en`` bound of its ``shift`` mode, the top built
   again after a constraint fix, and the hand-off of each mode's resolved
   constraints.
+* ``release_1_12.rst``: release 1.12, the top built again from its ECO
+  route with keep-out obstructions on M3 and a slew remedy on the final
+  wires; its sign-off run is OPEN on the level check alone.
 * ``top_place_12.rst``: the register file's port registers moved above
   their pins (``top_place_12``), and the ECO stage's reference registers
   and slew upsizing (``top_eco_12``).
@@ -186,7 +190,7 @@ The records:
   tile and the derivation of its outline.
 
 ``vbs_tile_route.png`` and ``vbs_top_route.png`` show the routed layouts of
-``release_1_8`` with the cells coloured by unit, the
+``release_1_11`` (tile) and ``release_1_12`` (top) with the cells coloured by unit, the
 macros and tiles outlined, the keep-out hatched, the pins on the die edge
 and the upper routing layers dimmed (``make picture-units``).
 ``vbs_top_small.png`` is the top's picture for the README.

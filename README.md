@@ -20,21 +20,18 @@ The design is **not signed off**.
   check, the top's stay open. The size check passes at the planned cells
   (41,470 against 42,000), and the `shift` mode times `scan_en` as a
   clocked input (+1,019.5 ps at SS).
-- `vbs_top` of release 1.11 FAILs on `routing` (3 end-of-line keep-out
-  markers on M3 between `clknet_leaf_58_u_collector.queue_clk` and
-  `u_ingest.data_south_q[137]`) and `electrical` (4 pins over the 320 ps
-  slew limit at SS, worst `_13869_/C` at 330.3 ps), and is open on the
-  level check; LVS, DRC (320 windows), slack (setup +12.3 ps at SS, hold
-  +8.6 ps at SS and +8.0 ps at FF), clocks, IR (1.54%), power (235.7 mW),
-  bench, coverage and mutants pass. Its ECO route, the first with
-  obstructions over the end-of-line keep-out of held clock wires' line
-  ends on M4 and M5 (a5b0245), ended with no marker between a routed and
-  a held net; release 1.10 had failed on 75 routing markers, 16 DRC
-  markers and one short. The top was built again in the release's clone
-  from its global placement after a constraint fix (13834ed), the tile
-  kept (`runs/release_1_11.rst`).
-- Flat timing of both routed levels of release 1.11 passes: setup
-  +12.3 ps and hold +8.6 ps at SS, hold +5.0 ps at FF. Its own clock
+- `vbs_top` of release 1.12 (`runs/release_1_12.rst`) is OPEN on the
+  level check alone: 27 groups pass, routing (no marker), LVS, DRC (320
+  windows), electrical (no pin over the slew limit, worst 289.0 ps at
+  SS), slack (setup +23.6 ps at SS, hold +16.4 ps at SS and +7.0 ps at
+  FF), clocks, IR (1.54%), power (235.7 mW), bench, coverage and mutants
+  among them. Release 1.12 adds end-of-line keep-out obstructions on M3 to
+  the ECO's route and a slew remedy on the final wires to the hold ECO
+  stage (85add9e); release 1.11 had failed on 3 routing markers on M3 and
+  4 pin slews up to 330.3 ps. The top was built again from its ECO route
+  in release 1.11's clone, the tile and the top's earlier stages kept.
+- Flat timing of both routed levels of release 1.12 passes: setup
+  +23.6 ps and hold +16.4 ps at SS, hold +5.0 ps at FF. Its own clock
   report, scan flush, four-state, utilization, channel, SLVT and
   port-register checks and flat accumulator loops pass.
 
@@ -58,7 +55,7 @@ synthesis.
 | tile setup slack, routed, SS, 5% OCV, 28 ps | at least 0 | +26.8 ps (func), +1,019.5 ps (shift, from `scan_en`) | `release_1_11`, 3c53353 |
 | tile hold slack, routed, SS and FF | at least 0 | +3.2 ps (FF), +14.4 ps (SS) | `release_1_5`, bff0c3f |
 | tile cells | about 28,000 (requirements); the sign-off size check allows 42,000 in the synthesized netlist, buffers and ties aside | 41,470 synthesized, buffers and ties aside (42,299 in all); 46,514 placed | `release_1_11`, 3c53353 |
-| block cells placed | about 236,000 (requirements) | 394,467 logic cells, fill and taps aside: 8 tiles of 46,514 and the top's own 22,355; the top's synthesized logic 12,692 cells, buffers and ties aside, against its 12,000 planned (sign-off bar 18,000) | `check-final` and `signoff run` in `release_1_11`, 13834ed |
+| block cells placed | about 236,000 (requirements) | 394,469 logic cells, fill and taps aside: 8 tiles of 46,514 and the top's own 22,357; the top's synthesized logic 12,692 cells, buffers and ties aside, against its 12,000 planned (sign-off bar 18,000) | `check-final` and `signoff run` in `release_1_12`, 85add9e |
 | tile outline | at most 11,150 um2 | 105.57 x 105.57 um (11,145 um2) | `release_1_5`, bff0c3f |
 | tile utilization | 58% | 61.8% (cells and taps over the core) | `release_1_5`, bff0c3f |
 | tile static IR drop | at most 1% | 0.40% (2.8 mV) | `release_1_5`, bff0c3f |
@@ -66,21 +63,21 @@ synthesis.
 | tile DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | `release_1_5`, bff0c3f |
 | tile clock skew at the registers | none | 30.3 ps (signoff) | `release_1_5`, bff0c3f |
 | tile port registers within 26.4 um of the south edge | every one | 213 of 213 | `check-final-tile` in `release_1_5`, bff0c3f |
-| SLVT share | at most 35% | 0.1% in the tile (63 of 46,514), 0.1% of the top's own cells (19 of 22,355), 0.1% in the block (523 of 394,467) | `check-final` in `release_1_11`, 13834ed |
-| top setup and hold, routed | at least 0 | +12.3 ps (SS setup, `s_axil_araddr[8]` to `u_regs.rdata_q[10]`), +8.6 ps (SS hold, `s_axis_tdata[53]` to `u_ingest.low_q[53]`), +13.5 ps (TT hold), +8.0 ps (FF hold, `s_axis_tdata[7]` to `u_ingest.data_south_q[135]`); `scan_en` +2,253.2 ps at SS against its 5,000 ps shift bound | `release_1_11`, 13834ed |
-| top port skew | at most 47.15 ps | within the limit (`clocks` PASS, 16 of 16); port registers within +30.1 ps (`core_clk`) and +12.6 ps (`cfg_clk`) of their mean in the Vt stage | `release_1_11`, 13834ed |
-| top clock slew | at most 60 ps | within the limit (`clocks` PASS) | `release_1_11`, 13834ed |
-| top slew | at most 320 ps | **4 pins over at SS**: `_13869_/C` 330.3 ps, `_13868_/B` 330.0 ps, `_14001_/C` 323.4 ps, `_14000_/B` 323.4 ps: the loads of two repeater nets, each a BUFx10 driving 175 um of wire over 163 um of height to two gates | `release_1_11`, 13834ed |
-| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_11`, 13834ed |
+| SLVT share | at most 35% | 0.1% in the tile (63 of 46,514), 0.1% of the top's own cells (19 of 22,357), 0.1% in the block (523 of 394,469) | `check-final` in `release_1_12`, 85add9e |
+| top setup and hold, routed | at least 0 | +23.6 ps (SS setup, `s_axis_tlast` to `u_ingest.done_q[15]`), +16.4 ps (SS hold), +13.6 ps (TT hold), +7.0 ps (FF hold), each hold from `s_axis_tdata[7]` to `u_ingest.data_south_q[135]`; `scan_en` +2,250.7 ps at SS against its 5,000 ps shift bound | `release_1_12`, 85add9e |
+| top port skew | at most 47.15 ps | 32.6 ps (`core_clk`, SS; 0 of 551 port registers over) and 10.3 ps (`cfg_clk`); port registers within +28.8 ps (`core_clk`) and +12.8 ps (`cfg_clk`) of their mean in the Vt stage | `release_1_12`, 85add9e |
+| top clock slew | at most 60 ps | 35.1 ps (TT) | `release_1_12`, 85add9e |
+| top slew | at most 320 ps | 0 pins over; worst `hold13680/Y` 289.0 ps at SS | `release_1_12`, 85add9e |
+| top port registers near their pins | every one | every one: `s_axil` registers within 171.3 um of the south edge (bound 175.3 um), `s_axis` within 187.8 um of the north edge (bound 222.0 um), `m_axis` within 100.8 um of the east edge (bound 115.1 um) | `check-final-top` in `release_1_12`, 85add9e |
 | top outline | at most 153,600 um2 | 460.24 x 333.72 um (153,592 um2) | `release_1_5`, bff0c3f |
-| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_11`, 13834ed |
-| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +10.5 ps (spread 65.2 ps), `cfg_clk` registers +0.2 ps, SRAM clock pins -0.9 ps; at FF -5.0, -16.1 and -0.4 ps | `clock-report` in `release_1_11`, 13834ed |
-| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_11`, 13834ed |
-| flat timing of both routed levels | at least 0 | +12.3 ps setup (SS), +8.6 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_11`, 13834ed |
-| top static IR drop | at most 2% | 1.54% | `release_1_11`, 13834ed |
-| top DRC | clean | clean on the 320 windows run | `release_1_11`, 13834ed |
-| top routing and LVS | clean | **routing: 3 markers**, end-of-line keep-out on M3 between `clknet_leaf_58_u_collector.queue_clk` and `u_ingest.data_south_q[137]` at (290.30, 140.80) um, where the flow's keep-out obstructions (M4 and M5) do not reach; LVS clean | `release_1_11`, 13834ed |
-| block power (workload run, TT) | none | 235.7 mW | `release_1_11`, 13834ed |
+| top utilization (cells, tiles and SRAMs over the core less the keep-out) | 54% | 55.0% | `check-final-top` in `release_1_12`, 85add9e |
+| top clock groups against the tiles' register arrival (own report) | within 30 ps, skew at most 100 ps | at SS `core_clk` registers +10.1 ps (spread 63.6 ps), `cfg_clk` registers -0.3 ps, SRAM clock pins -0.8 ps; at FF -5.2, -16.4 and -0.4 ps | `clock-report` in `release_1_12`, 85add9e |
+| accumulator loops, flat timing of both routed levels | single cycle, positive slack, no exception | +43.1 ps setup (SS), +83.9 ps hold (SS), +38.8 ps hold (FF), no exception | `flat-accumulators` in `release_1_12`, 85add9e |
+| flat timing of both routed levels | at least 0 | +23.6 ps setup (SS), +16.4 ps hold (SS), +5.0 ps hold (FF), port budgets from the top's own reference registers | `flat-timing` in `release_1_12`, 85add9e |
+| top static IR drop | at most 2% | 1.54% (VSS; 1.36% on VDD) | `release_1_12`, 85add9e |
+| top DRC | clean | clean on the 320 windows run | `release_1_12`, 85add9e |
+| top routing and LVS | clean | clean: 0 routing violations, 0 shorts, 0 opens | `release_1_12`, 85add9e |
+| block power (workload run, TT) | none | 235.7 mW | `release_1_12`, 85add9e |
 | CI run time | about 20 minutes | 682 s (11 min 22 s; longest lane, top mutants) at 14 cores; 1,125 s (18 min 45 s) at 10 cores and 1,530 s (25 min 30 s) at 6 cores, each beside release runs | clean clones of 693800f (`CI_CORES=14`), 7e9a4c3 (`CI_CORES=10`) and 13834ed (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
@@ -140,8 +137,8 @@ alone) with a list of the files and their commit into `build/handoff`.
 ## Open items
 
 The mutant score and the level check stand in `signoff/pending` with their
-figures and causes; the top's routing, LVS and slew misses of release 1.10
-are failures, not pending items. Flat timing counts the port budgets from
+figures and causes; they are the only open items of both levels' sign-off
+runs at release 1.12. Flat timing counts the port budgets from
 the top's own reference registers: where it fails, it shows the top's own
 misses. In short:
 
@@ -149,9 +146,9 @@ misses. In short:
 |---|---|
 | tile control-logic mutants | 13 of 20 caught (65%) against 70%; the seven survivors change no output under random traffic within the feeder and result protocols, and a larger patience does not decide them (`tb/README.rst`, Limits) |
 | levels | the top stays open while the tile's run is open |
-| top routing and LVS | at release 1.11, 3 routing markers (end-of-line keep-out on M3, signal net against a clock leaf net) and LVS clean; its ECO route with keep-out obstructions on M4 and M5 routed in 5 rounds, and its last check kept no marker between a routed and a held net (release 1.10: 75 markers, one short). The keep-out obstructions do not cover M3 (`runs/release_1_11.rst`) |
-| top DRC | clean at release 1.11 on the 320 windows run (release 1.10: 16 markers) |
-| top slew | 4 pins over 320 ps at SS on release 1.11, up to 330.3 ps (release 1.10: 7, up to 408.9 ps); the ECO route ran no full round this time; the four pins are the loads of two repeater nets (`wire8729`, `wire8800`, BUFx10) of 175 um over 163 um of height; no slew repair after the ECO's route exists |
-| hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.11 no endpoint was under its margin and it changed nothing; at release 1.10 its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
+| top routing and LVS | clean at release 1.12: its ECO route, with keep-out obstructions on M3, M4 and M5, routed in 4 rounds and its last check kept no marker between a routed and a held net (release 1.11: 3 markers on M3, where the obstructions did not reach) |
+| top DRC | clean at release 1.12 on the 320 windows run |
+| top slew | no pin over 320 ps at release 1.12 (worst 289.0 ps at SS); the hold ECO stage buffered two repeater nets at 330.2 and 323.4 ps on the final wires. Its remedy only buffers far loads or upsizes a near load's buffer or inverter; a slow pin that neither serves is reported and left |
+| hold ECO stage | routes its own nets with every other net held as special wires and checks the result with every net regular; at release 1.12 no hold endpoint was under its margin and it routed the two slew buffers' 4 nets with no marker; at release 1.10 its check found 2 corner-spacing markers against held nets, which it reports and does not repair |
 | `scan_en` distribution | in the tile and at the top its net is a chain of buffers that repair built, not a tree: 1,362 ps from the tile's pin to its last SE pin at SS, and 1,352 ps from the top's pin to `u_tile_4` (estimate before the tree stage's repair, release 1.11). The tile times it as a clocked input (+1,019.5 ps at SS); at the top a clocked bound of half the shift period would miss by about 300 ps, so the top bounds it to one shift period from its pin with the clocks stopped, as the integration notes' Scan section asks of the tester |
 | scan hops between clock branches | done by chain order: 20 shift paths between two clock gates on the top's chains (release 1.10); the tiles' chains and the links between tiles are as before |
