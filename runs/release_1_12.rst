@@ -161,3 +161,17 @@ PASS, at SS setup +23.6 ps and hold +16.4 ps, equal to the top's sign-off,
 and at FF hold +5.0 ps (sign-off of the top alone: +7.0 ps); every group
 (accumulator, feeder, result, control, boundary) without a failing
 endpoint, the port budgets counted from the top's sign-off references.
+
+Hand-off
+--------
+
+``make handoff RUN_NAME=release_1_12``, started at 85add9e and pointed at
+the release's build folders, wrote the 28 hand-off files of both levels
+with their checksums into ``MANIFEST.txt``, which names 0902b07, the
+records' commit made during the run (668 s of sessions at 4 threads). The
+tile's SDC files, netlists and SPEF were written again from release 1.11's
+tile; the top's all anew. Each of the twelve SDC files read back in
+OpenSTA alone with the writing session's slacks and reference pins (top
+``func`` SS: setup +23.6 ps, hold +16.4 ps, outputs +59.6 ps and
++154.5 ps, equal to sign-off's). The new reference registers and their
+arrival are in the integration notes (Clocks).

@@ -78,7 +78,7 @@ synthesis.
 | top DRC | clean | clean on the 320 windows run | `release_1_12`, 85add9e |
 | top routing and LVS | clean | clean: 0 routing violations, 0 shorts, 0 opens | `release_1_12`, 85add9e |
 | block power (workload run, TT) | none | 235.7 mW | `release_1_12`, 85add9e |
-| CI run time | about 20 minutes | 682 s (11 min 22 s; longest lane, top mutants) at 14 cores; 1,125 s (18 min 45 s) at 10 cores and 1,530 s (25 min 30 s) at 6 cores, each beside release runs | clean clones of 693800f (`CI_CORES=14`), 7e9a4c3 (`CI_CORES=10`) and 13834ed (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each |
+| CI run time | about 20 minutes | 682 s (11 min 22 s; longest lane, top mutants) at 14 cores; 1,285 s (21 min 25 s) at 10 cores beside a hand-off run, and 1,530 s (25 min 30 s) at 6 cores beside release runs | clean clones of 693800f (`CI_CORES=14`), 0902b07 (`CI_CORES=10`) and 13834ed (`CI_CORES=6`) with an empty HOME, 8 of 8 passed in each |
 | line and branch coverage | at least 90% | tile 100% and 100%, top 99.9% and 99.8% | `signoff run` of each level in `release_1_5`, bff0c3f |
 
 Figures come from the runs recorded in `runs/`, whose records name their
