@@ -175,3 +175,16 @@ OpenSTA alone with the writing session's slacks and reference pins (top
 ``func`` SS: setup +23.6 ps, hold +16.4 ps, outputs +59.6 ps and
 +154.5 ps, equal to sign-off's). The new reference registers and their
 arrival are in the integration notes (Clocks).
+
+A clean build of 823b8cb
+------------------------
+
+A clean clone of 823b8cb, with an empty build folder and an empty HOME,
+started ``make -j2 signoff`` at 03:41 UTC on 28 December 2026, to show
+that the release's files rebuild from the repository. It is longer than
+what was left of the working day on this machine (about six hours), and
+this record gives what it had reached. Its tile, to GDS and views by
+04:42 UTC, is release 1.11's and so release 1.12's: the routed DEF, the
+final netlist, the LEF and the SS and FF Liberty views are byte for byte
+the same, the SPEF differs only in its date line and the GDS only in its
+header's time stamp (global route guides the same as well).
