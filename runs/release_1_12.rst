@@ -187,4 +187,11 @@ this record gives what it had reached. Its tile, to GDS and views by
 04:42 UTC, is release 1.11's and so release 1.12's: the routed DEF, the
 final netlist, the LEF and the SS and FF Liberty views are byte for byte
 the same, the SPEF differs only in its date line and the GDS only in its
-header's time stamp (global route guides the same as well).
+header's time stamp (global route guides the same as well). Its tile
+sign-off gave release 1.11's verdict and figures: OPEN on the control
+mutants alone, 25 passed, setup +26.8 ps, hold +3.2 ps, 42,299 cells,
+17.6 mW. Its top, from synthesis at 04:42 UTC, wrote the same netlist and
+the same databases as release 1.11's (and so release 1.12's) top through
+the tree stage (``4_cts``), byte for byte, and the same global route
+guides (``5_1_route.guide``); it was in its detailed route at 05:15 UTC,
+with the ECO route and sign-off still ahead.

@@ -30,8 +30,9 @@ The design is **not signed off**.
   stage (85add9e); release 1.11 had failed on 3 routing markers on M3 and
   4 pin slews up to 330.3 ps. The top was built again from its ECO route
   in release 1.11's clone, the tile and the top's earlier stages kept; a
-  clean build of 823b8cb repeated that tile byte for byte, and had not
-  reached the top's route when this record was written.
+  clean build of 823b8cb repeated that tile byte for byte and the top's
+  stages through the global route, and was in the top's detailed route
+  when this record was written.
 - Flat timing of both routed levels of release 1.12 passes: setup
   +23.6 ps and hold +16.4 ps at SS, hold +5.0 ps at FF. Its own clock
   report, scan flush, four-state, utilization, channel, SLVT and
